@@ -1,5 +1,15 @@
 # Scan flop swap
 
+# Find a net that a tie-low cell drives
+proc driven_by_tie_low {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Replace each plain flop that has a scan twin by that twin, in place and under its own name, with its enable on
 # the scan enable port. The scan inputs stay open until the chains are stitched by location after placement.
 proc swap_scan_flops {enable_port plan_file} {
@@ -47,6 +57,39 @@ proc swap_scan_flops {enable_port plan_file} {
         [$scan findITerm SE] connect $enable
     }
 
+    # Put the test pin of every clock gate that synthesis added on the scan enable. Synthesis ties it low, which
+    # would stop the registers behind such a gate in shift whenever their own enable is low.
+    set opened 0
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICGx* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    set tie_nets [dict create]
+    foreach inst $gates {
+        set test_pin [$inst findITerm SE]
+        set tie_net [$test_pin getNet]
+        if {$tie_net ne "NULL" && ![driven_by_tie_low $tie_net]} {
+            continue
+        }
+        $test_pin disconnect
+        $test_pin connect $enable
+        incr opened
+        if {$tie_net ne "NULL"} {
+            dict set tie_nets [$tie_net getName] $tie_net
+        }
+    }
+
+    # Remove the ties left without a load
+    dict for {name tie_net} $tie_nets {
+        set pins [$tie_net getITerms]
+        if {[llength $pins] == 1 && [llength [$tie_net getBTerms]] == 0} {
+            odb::dbInst_destroy [[lindex $pins 0] getInst]
+            odb::dbNet_destroy $tie_net
+        }
+    }
+
     # Write the chain plan
     set plan [open $plan_file w]
     set total 0
@@ -60,7 +103,8 @@ proc swap_scan_flops {enable_port plan_file} {
             puts $plan "  $name"
         }
     }
+    puts $plan "clock gates with their test pin moved from a tie to the scan enable: $opened"
     close $plan
-    puts "scan: $total flops swapped to their scan twins, plan in $plan_file"
+    puts "scan: $total flops swapped to their scan twins, $opened clock gates opened by the scan enable, plan in $plan_file"
     return $total
 }
