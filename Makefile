@@ -189,3 +189,6 @@ model:
 	$(PYTHON) model/occ_model.py
 	$(PYTHON) model/queue_model.py
 	model/run_murphi.sh
+
+# Own checks beyond sign-off: scan shift, flat timing, interface skew, routed top geometry
+include checks.mk

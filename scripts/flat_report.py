@@ -1,0 +1,216 @@
+#!/usr/bin/env python3
+"""Flat timing report."""
+
+import argparse
+import collections
+import csv
+import fnmatch
+import pathlib
+import re
+import sys
+import tomllib
+
+JUDGED = ["func_slow", "func_fast", "shift_slow", "shift_fast"]
+PERIODS = {"func": {"core_clk": 800.0, "ring_clk": 10000.0}, "shift": {"core_clk": 5000.0, "ring_clk": 5000.0}}
+SETUP_UNCERTAINTY = 24.0
+CLOCK_PORTS = {"core_clk", "ring_clk"}
+
+
+def read_table(path):
+    with open(path) as source:
+        return list(csv.DictReader(source, delimiter="\t"))
+
+
+def number(text):
+    try:
+        return float(text)
+    except ValueError:
+        return None
+
+
+def group_of(port):
+    name = re.sub(r"\[\d+\]$", "", port)
+    if name in ("scan_in", "scan_out"):
+        return port
+    for prefix in ("bcast_", "result_", "ring_in_", "ring_out_"):
+        if name.startswith(prefix):
+            return prefix + "*"
+    if name in ("scan_en", "test_mode"):
+        return "scan_en, test_mode"
+    if name in ("core_rst_n", "ring_rst_n"):
+        return "resets"
+    return name
+
+
+def clock_of(group):
+    return "ring_clk" if group.startswith("ring_") or group.endswith("[1]") else "core_clk"
+
+
+def port_budget(config, port, mode, direction):
+    """The share of the period that the partition's configuration leaves outside, for the first entry that
+    names the port in this mode."""
+    key = "input_pct" if direction == "input" else "output_pct"
+    for entry in config.get("timing", {}).get("port", []):
+        names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
+        if "modes" in entry and mode not in entry["modes"]:
+            continue
+        if key in entry and any(fnmatch.fnmatchcase(port, name) for name in names):
+            return entry[key][1]
+    return None
+
+
+def means(registers):
+    """Mean clock arrival, midway between early and late, of each copy's registers for each clock."""
+    sums = collections.defaultdict(lambda: [0.0, 0])
+    for row in registers:
+        early, late = number(row["early_ps"]), number(row["late_ps"])
+        if early is None or late is None:
+            continue
+        total = sums[row["copy"], row["clock"]]
+        total[0] += (early + late) / 2
+        total[1] += 1
+    return {key: total / count for key, (total, count) in sums.items() if count}
+
+
+def table(headers, rows):
+    """An RST simple table."""
+    widths = [max(len(str(cell)) for cell in column) for column in zip(headers, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(headers, widths)).rstrip(), rule]
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return lines + [rule, ""]
+
+
+def fmt(value, digits=1):
+    return "-" if value is None else f"{value:.{digits}f}"
+
+
+def port_groups(session, mode, config):
+    """Worst slack and budget use of each copy's port groups in one session."""
+    clock_means = means(read_table(session / "registers.tsv"))
+    groups = {}
+    for row in read_table(session / "ports.tsv"):
+        port = row["port"]
+        if port in CLOCK_PORTS:
+            continue
+        group = group_of(port)
+        key = (row["copy"], group)
+        entry = groups.setdefault(key, {"ports": 0, "setup": None, "hold": None, "used": None, "direction": row["direction"],
+                                        "budget": port_budget(config, port, mode, row["direction"])})
+        entry["ports"] += 1
+        setup, hold, arrival = number(row["slack_max_ps"]), number(row["slack_min_ps"]), number(row["arrival_max_ps"])
+        if setup is not None:
+            entry["setup"] = setup if entry["setup"] is None else min(entry["setup"], setup)
+        if hold is not None:
+            entry["hold"] = hold if entry["hold"] is None else min(entry["hold"], hold)
+        clock = clock_of(group)
+        mean = clock_means.get((row["copy"], clock))
+        if mean is None or arrival is None or group in ("resets", "scan_en, test_mode"):
+            continue
+        period = PERIODS[mode][clock]
+        if row["direction"] == "input":
+            used = arrival - mean
+        elif setup is not None:
+            used = mean + period - SETUP_UNCERTAINTY - (arrival + setup)
+        else:
+            continue
+        entry["used"] = used if entry["used"] is None else max(entry["used"], used)
+    return groups
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", help="the flat run's folder, with one MODE_CORNER folder a session")
+    parser.add_argument("--limits", required=True, help="the partition's sign-off configuration, for its port budgets")
+    parser.add_argument("--sessions", nargs="+", default=JUDGED, help="sessions that must be there and are judged")
+    parser.add_argument("--paths", type=int, default=5, help="crossing paths listed per side")
+    parser.add_argument("--failing", type=int, default=30, help="failing ends listed at most")
+    parser.add_argument("--expect-fail", action="store_true", help="pass only if some judged slack is negative")
+    args = parser.parse_args()
+
+    folder = pathlib.Path(args.folder)
+    config = tomllib.loads(pathlib.Path(args.limits).read_text())
+    missing = [name for name in args.sessions if not (folder / name / "summary.tsv").is_file()]
+    if missing:
+        sys.exit(f"flat_report: FAIL, no session {', '.join(missing)} in {folder}")
+    lines = [f"Flat timing of {folder.name}", "=" * (15 + len(folder.name)), ""]
+    failures = []
+
+    # Judge setup at the slow corner, hold at the slow and fast ones
+    rows = []
+    for name in args.sessions:
+        mode, corner = name.split("_")
+        summary = {row["side"]: row for row in read_table(folder / name / "summary.tsv")}
+        setup = summary["max"] if corner == "slow" else None
+        hold = summary["min"]
+        for side, row in (("setup", setup), ("hold", hold)):
+            if row is not None and float(row["wns_ps"]) < 0:
+                failures.append(f"{side} {mode} {corner}: worst {row['wns_ps']} ps over {row['failing']} ends")
+        rows.append([mode, corner] + ([setup["wns_ps"], setup["tns_ps"], setup["failing"]] if setup else ["-"] * 3)
+                    + [hold["wns_ps"], hold["tns_ps"], hold["failing"]])
+    lines += ["Slack", "-----", ""]
+    lines += table(["Mode", "Corner", "Setup WNS (ps)", "Setup TNS (ps)", "Failing", "Hold WNS (ps)", "Hold TNS (ps)",
+                    "Failing"], rows)
+
+    # List the failing ends of the judged checks
+    rows = []
+    for name in args.sessions:
+        mode, corner = name.split("_")
+        failing = folder / name / "failing.tsv"
+        if failing.is_file():
+            rows += [[mode, corner, "setup" if row["side"] == "max" else "hold", row["slack_ps"], row["startpoint"],
+                      row["endpoint"]] for row in read_table(failing) if row["side"] == "min" or corner == "slow"]
+    if rows:
+        lines += ["Failing ends", "------------", ""]
+        lines += table(["Mode", "Corner", "Check", "Slack (ps)", "Startpoint", "Endpoint"], rows[:args.failing])
+        if len(rows) > args.failing:
+            lines += [f"and {len(rows) - args.failing} more.", ""]
+
+    # List the worst paths that cross a partition boundary
+    rows = []
+    for name in args.sessions:
+        mode, corner = name.split("_")
+        crossing = read_table(folder / name / "crossing.tsv")
+        for side in ("max", "min") if corner == "slow" else ("min",):
+            for row in [row for row in crossing if row["side"] == side][:args.paths]:
+                rows.append([mode, corner, "setup" if side == "max" else "hold", row["slack_ps"], row["startpoint"],
+                             row["endpoint"]])
+    lines += ["Paths across a partition boundary", "---------------------------------", ""]
+    lines += table(["Mode", "Corner", "Check", "Slack (ps)", "Startpoint", "Endpoint"], rows)
+
+    # Sum up each port group's slack, and the time it uses outside the partition against its budget
+    for mode in sorted({name.split("_")[0] for name in args.sessions}):
+        slow = folder / f"{mode}_slow"
+        if not (slow / "ports.tsv").is_file():
+            continue
+        groups = port_groups(slow, mode, config)
+        fast = port_groups(folder / f"{mode}_fast", mode, config) if (folder / f"{mode}_fast" / "ports.tsv").is_file() else {}
+        rows = []
+        for (copy, group), entry in sorted(groups.items()):
+            clock = clock_of(group)
+            period = PERIODS[mode][clock]
+            used = entry["used"]
+            fast_hold = fast.get((copy, group), {}).get("hold")
+            rows.append([copy, group, entry["direction"], entry["ports"], fmt(entry["setup"]), fmt(entry["hold"]),
+                         fmt(fast_hold), fmt(used), "-" if used is None else f"{100 * used / period:.1f}",
+                         "-" if entry["budget"] is None else f"{entry['budget']:g}"])
+        title = f"Partition ports, {mode} mode"
+        lines += [title, "-" * len(title), ""]
+        lines += table(["Copy", "Group", "Direction", "Ports", "Setup SS (ps)", "Hold SS (ps)", "Hold FF (ps)",
+                        "Used outside (ps)", "Used (%)", "Budget (%)"], rows)
+
+    report = "\n".join(lines)
+    (folder / "report.rst").write_text(report + "\n")
+    print(report)
+    print(f"flat_report: written to {folder / 'report.rst'}")
+    for failure in failures:
+        print(f"flat_report: {failure}")
+    if args.expect_fail:
+        print(f"flat_report: {'negative slack found, as expected' if failures else 'no negative slack, so the check is broken'}")
+        sys.exit(0 if failures else 1)
+    print(f"flat_report: {'FAIL, ' + str(len(failures)) + ' negative slacks' if failures else 'PASS'}")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
