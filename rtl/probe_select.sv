@@ -78,6 +78,12 @@ module probe_select (
   logic [1:0]                        start_lane;
   logic [2:0][1:0]                   order;
   logic                              refresh_lane;
+  logic                              hold_valid;
+  logic [SLOT_W-1:0]                 hold_slot;
+  logic [KEY_W-1:0]                  hold_key;
+  logic                              hold_launch;
+  logic                              hold_fill;
+  logic                              walk_pass;
   logic                              probe_allowed;
   logic                              launch;
   logic [1:0]                        launch_lane;
@@ -158,11 +164,11 @@ module probe_select (
     endcase
   end
 
-  // A zero-length walk update is a refresh and is always the probed lane
+  // A zero-length walk update is a refresh or probe pass key and is always the probed lane
   assign refresh_lane = upd_valid[occ_pkg::LANE_WALK] & (upd_delta[occ_pkg::LANE_WALK] == '0);
 
   always_comb begin
-    if (refresh_lane) begin
+    if (refresh_lane | hold_valid) begin
       launch_lane = 2'(occ_pkg::LANE_WALK);
     end else if (upd_valid[order[0]]) begin
       launch_lane = order[0];
@@ -175,7 +181,31 @@ module probe_select (
 
   // Probe at most every other cycle, and only with the candidate queue empty
   assign probe_allowed = core_active & ~flush & queue_empty & ~stage_probe_valid;
-  assign launch = probe_allowed & (|upd_valid);
+
+  // Hold a zero-length walk update that cannot be probed in its cycle and take it off the broadcast,
+  // since it adds nothing. The held key goes ahead of every sampled probe, on the walk lane when
+  // that is idle or carries the next zero-length update, which then takes its place in the hold.
+  assign hold_launch = hold_valid & probe_allowed & (~upd_valid[occ_pkg::LANE_WALK] | refresh_lane);
+  assign hold_fill = refresh_lane & (hold_valid ? hold_launch : ~probe_allowed);
+  assign walk_pass = upd_valid[occ_pkg::LANE_WALK] & ~(refresh_lane & (hold_valid | ~probe_allowed));
+  assign launch = hold_valid ? hold_launch : (probe_allowed & (|upd_valid));
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      hold_valid <= 1'b0;
+    end else if (flush | ~core_active) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= hold_fill | (hold_valid & ~hold_launch);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (hold_fill) begin
+      hold_slot <= upd_slot[occ_pkg::LANE_WALK];
+      hold_key <= upd_key[occ_pkg::LANE_WALK];
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -192,7 +222,7 @@ module probe_select (
       stage_valid <= '0;
       stage_probe_valid <= 1'b0;
     end else begin
-      stage_valid <= upd_valid;
+      stage_valid <= {walk_pass | hold_launch, upd_valid[1:0]};
       stage_probe_valid <= launch;
     end
   end
@@ -201,6 +231,11 @@ module probe_select (
     stage_slot <= upd_slot;
     stage_key <= upd_key;
     stage_delta <= upd_delta;
+    if (hold_launch) begin
+      stage_slot[occ_pkg::LANE_WALK] <= hold_slot;
+      stage_key[occ_pkg::LANE_WALK] <= hold_key;
+      stage_delta[occ_pkg::LANE_WALK] <= '0;
+    end
     stage_probe_lane <= launch_lane;
     stage_probe_id <= next_id;
     stage_stamp <= upd_stamp;
@@ -378,6 +413,9 @@ module probe_select (
     end
     if (stage_probe_valid) begin
       launch_busy[stage_probe_slot] = 1'b1;
+    end
+    if (hold_valid) begin
+      launch_busy[hold_slot] = 1'b1;
     end
   end
 

@@ -29,6 +29,9 @@ module walker
   input  logic [QUEUE_W-1:0]            enq_queue,
   input  logic                          deq_valid,
   input  logic [QUEUE_W-1:0]            deq_queue,
+  input  logic                          cng_valid,
+  input  logic                          cng_set,
+  input  logic [QUEUE_W-1:0]            cng_queue,
   input  logic                          rsp_valid,
   input  logic [PTR_W-1:0]              rsp_ptr,
   input  logic [KEY_W-1:0]              rsp_data,
@@ -52,6 +55,7 @@ module walker
   output logic signed [POSITION_W:0]    update_ahead,
   output logic [POSITION_W-1:0]         update_remaining,
   output logic [SLOTS-1:0]              outstanding,
+  input  logic [SLOTS*QUEUE_W-1:0]      slot_queue,
 
   // Refresh probes
   input  logic                          refresh_request_valid,
@@ -79,6 +83,25 @@ module walker
   localparam logic [1:0] KIND_LOOKUP = 2'd0;
   localparam logic [1:0] KIND_RELOOK = 2'd1;
   localparam logic [1:0] KIND_READ = 2'd2;
+  localparam logic [2:0] PROBE_IDLE = 3'd0;
+  localparam logic [2:0] PROBE_PICKED = 3'd1;
+  localparam logic [2:0] PROBE_LOOKUP = 3'd2;
+  localparam logic [2:0] PROBE_READ = 3'd3;
+  localparam logic [2:0] PROBE_WAIT = 3'd4;
+
+  // Probe pass reads are spaced so that their keys take at most one probe slot in eight
+  localparam int PROBE_SPACING = 16;
+
+  function automatic logic [SLOT_W-1:0] lowest_slot(input logic [SLOTS-1:0] mask);
+    logic [SLOT_W-1:0] index;
+    index = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (mask[s]) begin
+        index = SLOT_W'(s);
+      end
+    end
+    return index;
+  endfunction
 
   // Tag pipeline, one stage per link cycle
   logic                          tag_valid_q [TAGS];
@@ -86,14 +109,18 @@ module walker
   logic [CONTEXT_W-1:0]          tag_context_q [TAGS];
   logic [SLOT_W-1:0]             tag_slot_q [TAGS];
   logic                          tag_cancel_q [TAGS];
+  logic                          tag_probe_q [TAGS];
   logic                          tag_cancel_d [TAGS-1];
   logic [SLOTS-1:0]              outstanding_d;
 
   // Response and the plan made for it one cycle ahead
   logic                          rsp_tag_q;
+  logic                          rsp_probe_q;
+  logic                          probe_live_q;
   logic [1:0]                    rsp_kind_q;
   logic [CONTEXT_W-1:0]          rsp_context_q;
   logic [SLOT_W-1:0]             rsp_slot_q;
+  logic [SLOT_W-1:0]             lane_slot_q;
   logic signed [POSITION_W:0]    rsp_step_q [3];
   logic [POSITION_W-1:0]         rsp_left_q [3];
   logic                          rsp_deq_now_q;
@@ -107,9 +134,9 @@ module walker
   logic                          send_valid_q;
   logic                          send_head_q;
   logic                          send_read_q;
-  logic                          send_relook_q;
   logic                          send_pending_q;
-  logic [QUEUE_W-1:0]            relook_queue_q;
+  logic                          send_probe_q;
+  logic [PTR_W-1:0]              other_address_q;
   logic [QUEUE_W-1:0]            takein_queue_q;
 
   // Contexts
@@ -130,8 +157,49 @@ module walker
   logic [POSITION_W-1:0]         rsp_span;
   logic [SLOT_W-1:0]             new_slot;
 
+  // Probe pass
+  logic [SLOTS-1:0]              walked_q;
+  logic [SLOTS-1:0]              walked_d;
+  logic [2:0]                    probe_state_q;
+  logic [SLOT_W-1:0]             probe_slot_q;
+  logic [QUEUE_W-1:0]            probe_queue_q;
+  logic [PTR_W-1:0]              probe_pointer_q;
+  logic [15:0]                   probe_left_q;
+  logic [$clog2(PROBE_SPACING)-1:0] probe_spacing_q;
+  logic signed [POSITION_W:0]    probe_lead_q;
+  logic signed [POSITION_W:0]    lead_up_now;
+  logic signed [POSITION_W:0]    lead_down_now;
+  logic                          lead_negative;
+  logic                          lead_zero;
+  logic                          lead_one;
+  logic                          probe_overtaken;
+  logic                          probe_at_head;
+  logic                          probe_unwalked_q;
+  logic                          probe_marked_q;
+  logic [SLOTS-1:0]              probe_above_q;
+  logic [SLOT_W-1:0]             probe_next_slot;
+  logic [SLOT_W-1:0]             probe_pick_q;
+  logic                          probe_any_q;
+  logic                          probe_slot_ok;
+  logic                          probe_drain_now;
+  logic                          probe_deq_now;
+  logic                          probe_deq_next;
+  logic                          probe_cycle_free;
+  logic                          probe_answer;
+  logic                          probe_more;
+  logic                          probe_read_want;
+  logic                          probe_candidate;
+  logic                          probe_read_candidate;
+  logic                          probe_go;
+  logic                          probe_key;
+  logic                          probe_unwalked;
+  logic [PTR_W-1:0]              probe_address;
+
   // Next cycle's answer
   logic                          next_valid;
+  logic                          next_probe;
+  logic                          answer_kept;
+  logic                          probe_live_next;
   logic [1:0]                    next_kind;
   logic [CONTEXT_W-1:0]          next_context;
   logic                          next_read;
@@ -139,10 +207,9 @@ module walker
   logic                          enq_now;
   logic                          deq_next;
   logic                          clear_next;
-  logic                          takein_clear_next;
+  logic                          clear_any_next;
   logic                          active_next;
   logic                          live_next;
-  logic                          go_next;
   logic                          ahead_negative;
   logic                          ahead_zero;
   logic                          ahead_one;
@@ -163,6 +230,7 @@ module walker
   logic [1:0]                    pin_past;
   logic [5:0]                    pin_limit [2];
   logic                          behind;
+  logic                          go_next;
   logic                          span_end;
   logic                          final_position;
   logic [5:0]                    window_end;
@@ -171,15 +239,18 @@ module walker
   logic                          read_next;
   logic                          relook_next;
   logic                          answer_next;
+  logic                          takein_free;
   logic                          takein_ready;
   logic                          takein_next;
   logic signed [POSITION_W:0]    step_base;
 
   // Send the request planned last cycle. The address selects have registers of their own and fan
-  // out after them, in the output budget, so that the plan's late decisions drive few loads.
+  // out after them, in the output budget, so that the plan's late decisions drive few loads. A
+  // re-lookup and a probe pass request share one address register, because a probe pass request
+  // goes only in a cycle that no walk answer plans.
   assign lnk_req_valid = send_valid_q;
   assign lnk_req_head = send_head_q;
-  assign lnk_req_addr = send_read_q ? rsp_ptr : PTR_W'(send_relook_q ? relook_queue_q : takein_queue_q);
+  assign lnk_req_addr = send_read_q ? rsp_ptr : (send_pending_q ? PTR_W'(takein_queue_q) : other_address_q);
   assign takein_fire = send_pending_q;
 
   // Take this cycle's answer; the dequeue on the pins last cycle, kept in a register, takes one
@@ -208,7 +279,7 @@ module walker
       span_d[c] = span_q[c];
     end
 
-    if (rsp_tag_q) begin
+    if (rsp_tag_q && !rsp_probe_q) begin
       if (read_q) begin
         if (rsp_kind_q == KIND_READ) begin
           span_d[rsp_context_q] = rsp_span - 1'b1;
@@ -228,7 +299,7 @@ module walker
   end
 
   // Tag the request
-  assign new_slot = send_pending_q ? pending_slot : rsp_slot_q;
+  assign new_slot = send_pending_q ? pending_slot : (send_probe_q ? probe_slot_q : rsp_slot_q);
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -244,16 +315,21 @@ module walker
   end
 
   always_ff @(posedge core_clk) begin
-    if (send_pending_q) begin
+    if (send_pending_q || (send_probe_q && lnk_req_head)) begin
       tag_kind_q[0] <= KIND_LOOKUP;
       tag_context_q[0] <= idle_context_q;
+    end else if (send_probe_q) begin
+      tag_kind_q[0] <= KIND_READ;
+      tag_context_q[0] <= rsp_context_q;
     end else begin
       tag_kind_q[0] <= lnk_req_head ? KIND_RELOOK : KIND_READ;
       tag_context_q[0] <= rsp_context_q;
     end
     tag_slot_q[0] <= new_slot;
     tag_cancel_q[0] <= 1'b0;
+    tag_probe_q[0] <= send_probe_q;
     for (int s = 1; s < TAGS; s++) begin
+      tag_probe_q[s] <= tag_probe_q[s-1];
       tag_kind_q[s] <= tag_kind_q[s-1];
       tag_context_q[s] <= tag_context_q[s-1];
       tag_slot_q[s] <= tag_slot_q[s-1];
@@ -292,7 +368,8 @@ module walker
 
   // Plan next cycle's request now, from the answer and event pins and the answering slot's
   // counters, which the slot table registered for it a cycle earlier
-  assign next_valid = tag_valid_q[TAGS-1];
+  assign next_valid = tag_valid_q[TAGS-1] && !tag_probe_q[TAGS-1];
+  assign next_probe = tag_valid_q[TAGS-1] && tag_probe_q[TAGS-1];
   assign next_kind = tag_kind_q[TAGS-1];
   assign next_context = tag_context_q[TAGS-1];
   assign next_read = next_kind == KIND_READ;
@@ -303,12 +380,14 @@ module walker
   assign enq_now = enq_valid && (enq_queue == select_queue);
   assign deq_next = accepting && pin_deq_valid && (pin_deq_queue == select_queue);
   assign clear_next = accepting && pin_cng_valid && !pin_cng_set && (pin_cng_queue == select_queue);
-  assign takein_clear_next = accepting && pin_cng_valid && !pin_cng_set && (pin_cng_queue == pending_queue_next);
+  assign clear_any_next = accepting && pin_cng_valid && !pin_cng_set;
   assign active_next = pin_core_active && !pin_restart_all;
 
   // Count the answer unless its walk has ended; a clear of the same cycle comes after it and
   // only stops the next request. The slot table starts the answered slot's drain on its own.
-  assign live_next = next_valid && !(tag_cancel_q[TAGS-1] || select_drain_start || restart_all || !core_active) && active_next;
+  assign answer_kept = !(tag_cancel_q[TAGS-1] || select_drain_start || restart_all || !core_active) && active_next;
+  assign live_next = next_valid && answer_kept;
+  assign probe_live_next = next_probe && answer_kept;
   assign go_next = live_next && !clear_next;
 
   // Compare the walk with the dequeues of both cycles
@@ -385,9 +464,12 @@ module walker
   assign relook_next = go_next && (head_long ? behind : plan_relook[deq_next]);
   assign answer_next = go_next && (head_long || plan_answer[deq_next]);
 
-  // Give a port cycle that no answer needs to a take-in, on an idle context
-  assign takein_ready = pending_valid_next && !(&busy_d) && active_next && !takein_clear_next;
-  assign takein_next = takein_ready && !answer_next;
+  // Give a port cycle that no answer needs to a take-in, on an idle context. Hold the take-in while
+  // any clear flag is at the pins, because its queue comes too late from the slot table to be
+  // compared with the flag; a clear flag delays a take-in by one port cycle at most.
+  assign takein_free = pending_valid_next && !(&busy_d) && active_next;
+  assign takein_ready = takein_free && !clear_any_next;
+  assign takein_next = !clear_any_next && (takein_free && !answer_next);
 
   // Step the counters for each count of dequeues; the count picks one after the register
   assign step_base = select_ahead + (POSITION_W+1)'(next_read);
@@ -398,34 +480,38 @@ module walker
     if (!core_reset_n) begin
       send_valid_q <= 1'b0;
     end else begin
-      send_valid_q <= answer_next || takein_ready;
+      send_valid_q <= answer_next || takein_ready || probe_go;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       rsp_tag_q <= 1'b0;
+      rsp_probe_q <= 1'b0;
+      probe_live_q <= 1'b0;
       live_q <= 1'b0;
       read_q <= 1'b0;
       relook_q <= 1'b0;
       walk_add_q <= 1'b0;
       send_head_q <= 1'b1;
       send_read_q <= 1'b0;
-      send_relook_q <= 1'b0;
       send_pending_q <= 1'b0;
+      send_probe_q <= 1'b0;
       busy_q <= '0;
       idle_context_q <= '0;
       walk_active <= 1'b0;
     end else begin
-      rsp_tag_q <= next_valid;
+      rsp_tag_q <= tag_valid_q[TAGS-1];
+      rsp_probe_q <= next_probe;
+      probe_live_q <= probe_live_next;
       live_q <= live_next;
       read_q <= read_next;
       relook_q <= relook_next;
       walk_add_q <= live_next && next_read && !behind;
-      send_head_q <= !read_next;
+      send_head_q <= !read_next && (takein_ready || !probe_read_candidate);
       send_read_q <= read_next;
-      send_relook_q <= relook_next;
       send_pending_q <= takein_next;
+      send_probe_q <= probe_go && !takein_ready;
       busy_q <= busy_d;
       idle_context_q <= '0;
       for (int c = CONTEXTS - 1; c >= 0; c--) begin
@@ -439,10 +525,11 @@ module walker
 
   always_ff @(posedge core_clk) begin
     takein_queue_q <= pending_queue_next;
-    relook_queue_q <= select_queue;
+    other_address_q <= next_valid ? PTR_W'(select_queue) : probe_address;
     rsp_kind_q <= next_kind;
     rsp_context_q <= next_context;
     rsp_slot_q <= tag_slot_q[TAGS-1];
+    lane_slot_q <= tag_slot_q[TAGS-1];
     rsp_deq_q <= deq_next;
     rsp_deq_now_q <= deq_now;
     rsp_step_q[0] <= step_base;
@@ -458,23 +545,165 @@ module walker
     end
   end
 
-  // Put an added descriptor, or else a refresh probe, on the walk lane
+  // Put an added descriptor or a probe pass key, or else a refresh probe, on the walk lane. A probe
+  // pass answer holds the link cycle of a walk answer, so it never displaces an added descriptor.
   assign refresh_taken = refresh_request_valid && core_active && !read_answer;
+  assign probe_key = probe_live_q && (rsp_kind_q == KIND_READ);
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       walk_update_valid <= 1'b0;
       descriptor_done <= 1'b0;
     end else begin
-      walk_update_valid <= walk_add_q || refresh_taken;
+      walk_update_valid <= walk_add_q || probe_key || refresh_taken;
       descriptor_done <= read_answer && live_q;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    walk_update_slot <= read_answer ? rsp_slot_q : refresh_slot;
+    walk_update_slot <= read_answer ? lane_slot_q : refresh_slot;
     walk_update_key <= read_answer ? rsp_data : refresh_key;
-    walk_update_delta <= read_answer ? DELTA_W'(rsp_len) : '0;
+    walk_update_delta <= (read_answer && !rsp_probe_q) ? DELTA_W'(rsp_len) : '0;
+  end
+
+  // Mark the slots whose walk has ended while they count. A drain, a take-in, a restart or a
+  // sampling disable takes the mark away.
+  always_comb begin
+    walked_d = walked_q;
+    if (rsp_tag_q && !rsp_probe_q && live_q && !read_q && !relook_q) begin
+      walked_d[lane_slot_q] = 1'b1;
+    end
+    if (send_pending_q) begin
+      walked_d[pending_slot] = 1'b0;
+    end
+    walked_d = walked_d & ~drain_start;
+    if (restart_all || !core_active) begin
+      walked_d = '0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      walked_q <= '0;
+      probe_marked_q <= 1'b0;
+    end else begin
+      walked_q <= walked_d;
+      probe_marked_q <= walked_q[probe_slot_q] && !probe_drain_now && !restart_all && core_active
+                     && !(send_pending_q && (pending_slot == probe_slot_q));
+    end
+  end
+
+  // Pick the next marked slot above the last one probed, else the lowest, a cycle ahead. A pick
+  // that lost its mark meanwhile is dropped at its lookup.
+  assign probe_next_slot = (|(walked_q & probe_above_q)) ? lowest_slot(walked_q & probe_above_q) : lowest_slot(walked_q);
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      probe_above_q[s] <= SLOT_W'(s) > probe_slot_q;
+    end
+    probe_pick_q <= probe_next_slot;
+    probe_any_q <= |walked_q;
+  end
+
+  // Follow the dequeues of the probed queue. The lead is the next index to read less the dequeues
+  // counted from the lookup's port cycle up to two cycles ago; the registered and the pin dequeue
+  // take off the rest.
+  assign probe_deq_now = deq_valid && (deq_queue == probe_queue_q);
+  assign probe_deq_next = accepting && pin_deq_valid && (pin_deq_queue == probe_queue_q);
+  assign probe_drain_now = cng_valid && !cng_set && (cng_queue == probe_queue_q);
+  assign lead_negative = probe_lead_q[POSITION_W];
+  assign lead_zero = probe_lead_q == '0;
+  assign lead_one = probe_lead_q == (POSITION_W+1)'(1);
+  assign probe_overtaken = lead_negative || (probe_deq_now && lead_zero);
+  assign probe_at_head = probe_deq_now ? lead_one : lead_zero;
+  assign lead_up_now = probe_lead_q + (POSITION_W+1)'(1);
+  assign lead_down_now = probe_lead_q - (POSITION_W+1)'(1);
+
+  // Give the probe pass a port cycle only while fewer than four walks are active and no walk answer
+  // is planned. A take-in that is ready takes the cycle instead, so the probe pass never delays a
+  // walk or a take-in.
+  assign probe_slot_ok = probe_marked_q && !probe_drain_now;
+  assign probe_cycle_free = !next_valid && !(&busy_d) && active_next && !send_probe_q;
+
+  // Read on from a probe pass read answer in its own cycle, or later from the kept pointer
+  assign probe_answer = rsp_tag_q && rsp_probe_q && probe_live_q;
+  assign probe_more = probe_answer && (rsp_kind_q == KIND_READ) && (probe_left_q != '0);
+  assign probe_read_want = ((probe_state_q == PROBE_READ) && (probe_left_q != '0) && !probe_unwalked_q) || probe_more;
+  assign probe_read_candidate = probe_cycle_free && probe_slot_ok && probe_read_want && !probe_overtaken
+                             && (probe_spacing_q == '0);
+  assign probe_candidate = probe_read_candidate || (probe_cycle_free && probe_slot_ok && (probe_state_q == PROBE_LOOKUP));
+
+  // Hold a read of the position that the pin dequeue removes, and any request while a clear flag
+  // is at the pins, whichever queue it names
+  assign probe_go = probe_candidate && !clear_any_next && !(probe_read_candidate && probe_at_head && probe_deq_next);
+  assign probe_address = (probe_state_q == PROBE_LOOKUP) ? PTR_W'(probe_queue_q)
+                       : ((probe_state_q == PROBE_WAIT) ? rsp_ptr : probe_pointer_q);
+
+  // Skip a slot whose boundary was never walked to (a take-in that found the queue empty), because
+  // its positions below the boundary were never counted
+  assign probe_unwalked = (rsp_left_q[0] != '0) && (rsp_step_q[0] < $signed({1'b0, rsp_left_q[0]}));
+
+  // Step the probe pass: pick a slot, look its head up, then read each position the lookup counted
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      probe_state_q <= PROBE_IDLE;
+      probe_slot_q <= '0;
+      probe_spacing_q <= '0;
+    end else begin
+      if (send_probe_q && !lnk_req_head) begin
+        probe_spacing_q <= ($clog2(PROBE_SPACING))'(PROBE_SPACING - 2);
+      end else if (probe_spacing_q != '0) begin
+        probe_spacing_q <= probe_spacing_q - 1'b1;
+      end
+
+      case (probe_state_q)
+        PROBE_IDLE: begin
+          if (probe_any_q) begin
+            probe_state_q <= PROBE_PICKED;
+            probe_slot_q <= probe_pick_q;
+          end
+        end
+        PROBE_PICKED: begin
+          probe_state_q <= PROBE_LOOKUP;
+        end
+        PROBE_LOOKUP, PROBE_READ: begin
+          if (send_probe_q) begin
+            probe_state_q <= PROBE_WAIT;
+          end else if (!probe_slot_ok || (probe_state_q == PROBE_READ && (probe_overtaken || probe_unwalked_q))) begin
+            probe_state_q <= PROBE_IDLE;
+          end
+        end
+        default: begin
+          if (rsp_tag_q && rsp_probe_q) begin
+            if (rsp_kind_q == KIND_LOOKUP) begin
+              probe_state_q <= (probe_live_q && (head_length != '0)) ? PROBE_READ : PROBE_IDLE;
+            end else begin
+              probe_state_q <= probe_more ? PROBE_READ : PROBE_IDLE;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (probe_state_q == PROBE_IDLE) begin
+      probe_queue_q <= slot_queue[probe_pick_q*QUEUE_W +: QUEUE_W];
+    end
+    if (send_probe_q && lnk_req_head) begin
+      probe_lead_q <= '0;
+    end else if (send_probe_q != probe_deq_now) begin
+      probe_lead_q <= send_probe_q ? lead_up_now : lead_down_now;
+    end
+    if (probe_live_q && (rsp_kind_q == KIND_LOOKUP)) begin
+      probe_left_q <= head_length;
+      probe_unwalked_q <= probe_unwalked;
+    end else if (send_probe_q && !lnk_req_head) begin
+      probe_left_q <= probe_left_q - 1'b1;
+    end
+    if (rsp_tag_q && rsp_probe_q) begin
+      probe_pointer_q <= rsp_ptr;
+    end
   end
 
   // Check the link protocol and the window arithmetic out of reset
@@ -488,11 +717,13 @@ module walker
     else $error("more dequeues than positions in the window");
   assert property (@(posedge core_clk) disable iff (!core_reset_n) !(live_q && (rsp_kind_q == KIND_LOOKUP)) || (head_length <= 16'h8000))
     else $error("queue longer than the link memory");
-  assert property (@(posedge core_clk) disable iff (!core_reset_n) !rsp_tag_q || busy_q[rsp_context_q])
+  assert property (@(posedge core_clk) disable iff (!core_reset_n) !rsp_tag_q || rsp_probe_q || busy_q[rsp_context_q])
     else $error("answer for an idle context");
   assert property (@(posedge core_clk) disable iff (!core_reset_n) !send_pending_q || !busy_q[idle_context_q])
     else $error("take-in on a busy context");
   assert property (@(posedge core_clk) disable iff (!core_reset_n) !lnk_req_valid || !drain_start[new_slot])
     else $error("request for a slot whose drain starts in its port cycle");
+  assert property (@(posedge core_clk) disable iff (!core_reset_n) !(rsp_tag_q && rsp_probe_q) || (probe_state_q == PROBE_WAIT))
+    else $error("probe pass answer without a probe request");
 
 endmodule
