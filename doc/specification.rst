@@ -415,9 +415,9 @@ slot is issued. The drain ends when all of these hold:
   selection,
 * no link request of the slot is outstanding.
 
-At most one drain ends in a cycle, the lowest slot first. The two lowest slots
-that may end are found in one pass, and the second ends instead when a refresh
-probe is taken for the first. The slot is then freed, unless a restart is
+At most one drain ends in a cycle, the lowest slot first. A slot for which a
+refresh probe is taken in that cycle is passed over, so that the next lowest
+slot that may end does so instead. The slot is then freed, unless a restart is
 pending (below). For a freed slot the candidate unit sends the final reports
 and clears the slot's valid bits. A slot freed at the end of slot stage cycle c
 can be taken again by a set flag processed in cycle c + 2.
@@ -768,27 +768,69 @@ which therefore cannot count in normal operation. Nothing is reported while
 sampling is disabled. The field layout and the order rules are in the
 interface description.
 
-Standing flows missed by sampling
----------------------------------
+Probe pass for standing flows
+-----------------------------
 
-A standing flow can be missed. When the enqueue and dequeue lanes are busy
-every cycle, each walk update is probed with a chance of about 1/6, and a flow
-whose cells exceed THRESHOLD only in its last few walk updates can be passed
-over entirely. Refresh probes revisit only keys that are already in the table,
-so such a flow stays missing until it has new events. The testbench run
-``standing_flow`` shows the miss, and it is listed as a known miss.
+Sampled probes alone can miss a standing flow. When the enqueue and dequeue
+lanes are busy every cycle, each walk update is probed with a chance of about
+1/6, and a flow whose cells exceed THRESHOLD only in its last few walk updates
+can be passed over. Refresh probes revisit only keys that are already in the
+table. The walker therefore runs a probe pass, which reads the live
+descriptors of counting slots again and sends each key as a zero-length probe.
 
-The planned change, not yet built, is this. In link cycles that no walk or head
-lookup needs, the walker walks occupied slots again without adding, and each
-key it reads is sent as a zero-length probe with priority over sampled probes.
-Every standing flow's minimum is then compared with THRESHOLD.
+A slot is marked for the pass when its walk ends on a live answer while the
+slot is counting. The mark is removed by the slot's drain start, its take-in, a
+restart of all slots and a fall of sampling. The pass visits marked slots in
+round robin, from the lowest marked slot above the last one visited. Walking,
+draining, pending and stale slots are never visited. A slot whose take-in found
+an empty queue, so that positions below its boundary were never walked, is
+skipped until those positions have been dequeued, because their keys were
+never counted.
+
+Each visit starts with a fresh head lookup by queue id and then reads
+positions 0 to n - 1 from the head that it returns, where n is the length given
+by that lookup. A read of position j in port cycle R is issued only if at most
+j dequeues of the queue were at the pins from the lookup's port cycle to
+R - 1. When dequeues overtake the pass, the visit ends without a re-lookup, so
+a freed pointer is never read.
+
+The pass uses only port cycles with no walk answer due, fewer than four busy
+walk contexts and no clear flag at the pins, and a take-in that is ready takes
+the cycle first. Reads of the pass are at least 16 cycles apart, so its keys
+take at most one probe in eight. Nothing is added or subtracted and
+DESCRIPTORS counts walk responses only, so the position rules and the walk rate
+of regular walks are unchanged.
+
+The key of each read goes on the walk lane in the cycle after its response,
+with a delta of 0 and the visited slot, ahead of a waiting refresh probe. A
+zero-length update is always the probed lane. One that cannot launch in its
+cycle is held in a one-entry register in probe selection and launches before
+any sampled probe, in the next cycle in which a probe may go and the walk lane
+is idle or carries another zero-length update. A new zero-length update that
+finds the hold full and cannot launch is dropped, and its key waits for the
+next visit. The hold is cleared by a flush and whenever the core is not
+active.
+
+No request of the pass is issued for a slot whose clear flag was at the pins
+in the cycle before. Requests in flight are cancelled like walk requests, and
+until a visit ends its outstanding request, lane register, held key and probe
+records keep the slot's drain from ending. A sampling disable, the restart
+after an enable and a seed change clear every mark, and a core reset clears the
+pass, the marks and the hold.
+
+A take-in that is ready waits one port cycle whenever any clear flag is at the
+pins, because the slot table's pending choice arrives late in the cycle.
 
 Known weaknesses
 ----------------
 
 The block as built has these known weaknesses.
 
-* Standing flows can be missed by sampling (above). The planned change is open.
+* The probe pass reads one position in 16 cycles, so a round over long queues
+  takes 16 cycles per live position, and a queue dequeued more often than about
+  once in 16 cycles ends its visit early (see `Probe pass for standing flows`_).
+* The probe pass takes up to one probe in eight, so a lone packet's own probe
+  is taken less often while the pass runs.
 * Walks of short queues are slower than one descriptor in two cycles (see
   `Walker and link port`_). This is open.
 * Packets enqueued during the head lookup of an empty queue are never counted
