@@ -53,13 +53,14 @@ module ring_node (
   logic        local_read;
 
   // Reply
+  logic        out_valid;
   logic [2:0]  reply_code;
   logic [2:0]  last_code;
   logic [11:0] read_addr;
   logic [15:0] read_data;
 
   // Count the words of each frame; an idle cycle restarts the count
-  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+  always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       word <= '0;
     end else if (ring_in_valid) begin
@@ -74,7 +75,7 @@ module ring_node (
   assign reply_word = ring_in_valid & (word == 2'd2) & addressed;
 
   // Capture the header and the data word
-  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+  always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       addressed <= 1'b0;
       frame_write <= 1'b0;
@@ -86,8 +87,10 @@ module ring_node (
     end
   end
 
+  // The frame data and request registers have no reset. Keep them still at the first edge in
+  // reset, where the word count and the flags may not read as cleared yet.
   always_ff @(posedge ring_clk) begin
-    if (data_word) begin
+    if (data_word && ring_reset_n) begin
       frame_data <= ring_in_data;
     end
   end
@@ -96,7 +99,7 @@ module ring_node (
   // decision below then sees one value. A request started in the cycle that this
   // register misses is still dropped by the target, as long as the core reset lasts
   // 3 ring cycles.
-  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+  always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       core_busy <= 1'b1;
     end else begin
@@ -113,7 +116,7 @@ module ring_node (
 
   // Load the request registers with the data word, only when no access is crossing
   assign idle = ~in_flight & (acknowledged == req_toggle);
-  assign load = data_word & addressed & ~local_hit & idle;
+  assign load = ring_reset_n & data_word & addressed & ~local_hit & idle;
 
   always_ff @(posedge ring_clk) begin
     if (load) begin
@@ -141,7 +144,7 @@ module ring_node (
   assign finish = in_flight & (acknowledged == req_toggle) & ~reply_word & ~replying;
 
   // Toggle the request; a core reset leaves it alone and the target answers it with code 1
-  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+  always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       loaded <= 1'b0;
       req_toggle <= 1'b0;
@@ -169,7 +172,7 @@ module ring_node (
   // Keep the last result; local accesses complete in the read data slot. An access
   // that a core reset dropped comes back with code 1 and leaves no result, so codes 1
   // and 2 in a reply always mean that this frame was refused.
-  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+  always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       last_code <= occ_pkg::CODE_OK;
       read_addr <= '0;
@@ -191,12 +194,12 @@ module ring_node (
 
   // Forward every word one cycle later; the addressed node writes the reply and read data.
   // Every node decrements the hop, the addressed one too, so no later node takes the frame.
-  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+  always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
-      ring_out_valid <= 1'b0;
+      out_valid <= 1'b0;
       ring_out_data <= '0;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      out_valid <= ring_in_valid;
       if (header) begin
         ring_out_data <= {ring_in_data[15], ring_in_data[14:12] - 3'd1, ring_in_data[11:0]};
       end else if (reply_word) begin
@@ -208,5 +211,9 @@ module ring_node (
       end
     end
   end
+
+  // Clear the valid flag as the reset asserts, ahead of the first ring edge in reset, because
+  // the ring must show no word while a node is in reset
+  assign ring_out_valid = out_valid & ring_reset_n;
 
 endmodule

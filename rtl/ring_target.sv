@@ -24,6 +24,9 @@ module ring_target (
 
   logic requested;
   logic dropping;
+  logic dropping_now;
+  logic valid;
+  logic valid_now;
   logic taken;
   logic take;
 
@@ -38,7 +41,7 @@ module ring_target (
   // node's and each is answered with code 1. The core end so tracks the ring end instead
   // of clearing to zero, which would replay the last request after a core reset alone.
   // The ring reset asserts at any time, so it is sampled once here.
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       dropping <= 1'b1;
     end else begin
@@ -46,23 +49,29 @@ module ring_target (
     end
   end
 
-  assign take = (requested != taken) & (ack_toggle == taken) & ~reg_valid & ~dropping;
+  // The core reset acts on the flags from the moment it is asserted, ahead of their first
+  // edge in reset, so that a request taken just before it is answered with code 1
+  assign dropping_now = dropping | ~core_reset_n;
+  assign valid_now = valid & core_reset_n;
+  assign reg_valid = valid_now;
+
+  assign take = (requested != taken) & (ack_toggle == taken) & ~valid_now & ~dropping_now;
 
   always_ff @(posedge core_clk) begin
-    if (take || dropping) begin
+    if (take || dropping_now) begin
       taken <= requested;
     end
   end
 
   // Present the request on the register bus for one cycle
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      reg_valid <= 1'b0;
+      valid <= 1'b0;
       reg_write <= 1'b0;
       reg_addr <= '0;
       reg_wdata <= '0;
     end else begin
-      reg_valid <= take;
+      valid <= take;
       if (take) begin
         reg_write <= req_write;
         reg_addr <= req_addr;
@@ -74,7 +83,7 @@ module ring_target (
   // Register the answer with the acknowledge; data change only with the toggle
   always_ff @(posedge core_clk) begin
     ack_toggle <= taken;
-    if (reg_valid) begin
+    if (valid_now) begin
       ack_rdata <= reg_rdata;
       ack_code <= reg_code;
     end else if (ack_toggle != taken) begin

@@ -8,6 +8,11 @@ module reset_sync (
 
   logic [1:0] stages;
 
+  // Keep the pin's share of the bypass as a net of its own, which test_mode at 0 holds at a constant. Merged
+  // with the rest, the bypass can leave the raw reset pin on paths that the constant does not cut, and the
+  // crossing search then finds the pin there.
+  (* keep *) logic pin_in_test;
+
   // Assert at once, release after two edges
   always_ff @(posedge clk or negedge async_reset_n) begin
     if (!async_reset_n) begin
@@ -18,6 +23,7 @@ module reset_sync (
   end
 
   // Let the reset port drive the flops directly in test mode, so that scan controls it
-  assign sync_reset_n = test_mode ? async_reset_n : stages[1];
+  assign pin_in_test = test_mode & async_reset_n;
+  assign sync_reset_n = pin_in_test | (~test_mode & stages[1]);
 
 endmodule
