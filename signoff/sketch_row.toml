@@ -67,7 +67,14 @@ reason = "the busy flag and the two handshake toggles each pass a two-flop synch
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
 reason = "outside pins, each into the reset synchronisers of both domains"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins bypass the synchronisers and drive the synchronous resets directly, and the tester holds them still through shift and capture"
 
 [[crossing]]
 scheme = "qualified"

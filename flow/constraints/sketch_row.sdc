@@ -93,6 +93,18 @@ set reset_bound 4000
 set_max_delay $reset_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
+# The ring reset also clears ring_out_valid through one gate, and the port's output delay would be taken out of
+# the reset's bound. Add it back, so that the bound from pin to pin is the same 4 ns.
+set_max_delay [expr {$reset_bound + $ring_share * $ring_period}] -ignore_clock_latency \
+    -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
+
+# Where the flow leaves test_mode free, it reaches the same gate through the synchroniser's bypass. Add the port's
+# output delay to its bound too, since the pin changes only between shift and capture.
+if {!$hold_test_pins} {
+    set_max_delay [expr {$shift_period + $ring_share * $ring_period}] \
+        -from [get_ports test_mode] -to [get_ports ring_out_valid]
+}
+
 # Ring and core crossings
 # The clocks are asynchronous. Writes and status cross by toggle handshakes that hold address and data still
 # while the toggle passes two synchronising flops, so each way is bounded to one period of the capturing clock.

@@ -1,6 +1,6 @@
 # Sketch row fill
 
-set stage_input $env(RESULTS_DIR)/6_2_route.odb
+set stage_input $env(RESULTS_DIR)/6_2_eco.odb
 set tree_built 1
 set corners {slow}
 source [file join [file dirname [info script]] session.tcl]

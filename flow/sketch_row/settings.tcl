@@ -46,7 +46,11 @@ set rail_width 0.018
 set strap_pitch 5.4
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_offset 0.3
+# Space the M5 straps at 3.24 um, so that every channel between a pair of banks has a strap within 1 um of each end
+# of its rows. The banks' clock buffers stand at those ends, and there a rail end 3 to 5 um from the nearest strap
+# broke the 1% drop limit.
+set m5_pitch 3.24
+set m5_offset 3.246
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_offset 0.513

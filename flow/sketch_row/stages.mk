@@ -35,7 +35,8 @@ $(eval $(call backend_stage,cts,$(ROW)/4_1_scan.odb,5_1_cts))
 $(eval $(call backend_stage,repair,$(ROW)/5_1_cts.odb,5_2_repair))
 $(eval $(call backend_stage,global_route,$(ROW)/5_2_repair.odb,6_1_grt))
 $(eval $(call backend_stage,detailed_route,$(ROW)/6_1_grt.odb,6_2_route))
-$(eval $(call backend_stage,fill,$(ROW)/6_2_route.odb,6_3_fill))
+$(eval $(call backend_stage,eco,$(ROW)/6_2_route.odb,6_2_eco))
+$(eval $(call backend_stage,fill,$(ROW)/6_2_eco.odb,6_3_fill))
 $(eval $(call backend_stage,final,$(ROW)/6_3_fill.odb,6_final))
 
 # GDS: the final DEF with the kit's cell layouts, merged by KLayout. The banks have no layout of their own and
@@ -53,13 +54,17 @@ $(ROW)/6_final.gds: $(ROW)/6_final.odb $(FLOW)/sketch_row/gds.py
 .PHONY: gds-sketch_row
 gds-sketch_row: $(ROW)/6_final.gds
 
-# Views for the top: abstract, netlist and one timing view a corner, each corner in a session of its own
+# Views for the top: abstract, netlist, and one timing view and parasitics file a corner, each corner in a session of
+# its own
 VIEW_CORNERS := slow typical fast
 VIEWS := $(ROW)/views
 
 define view_rules
-$(VIEWS)/sketch_row_$(1).lib: $(ROW)/6_final.odb $(FLOW)/sketch_row/views.tcl $(CONSTRAINTS)/sketch_row_views.sdc
+$(VIEWS)/sketch_row_$(1).lib: $(ROW)/6_final.odb $(FLOW)/sketch_row/views.tcl $(CONSTRAINTS)/sketch_row_views.sdc \
+    $(CONSTRAINTS)/sketch_row.sdc
 	$$(call run_pnr_as,sketch_row,views,views_$(1),VIEW_CORNER=$(1) SDC_FILE=$(CONSTRAINTS)/sketch_row_views.sdc)
+
+$(VIEWS)/sketch_row_$(1).spef: $(VIEWS)/sketch_row_$(1).lib
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner))))
 $(VIEWS)/sketch_row.lef $(VIEWS)/sketch_row.v: $(VIEWS)/sketch_row_slow.lib

@@ -16,6 +16,11 @@ read_spef $results/6_final.spef
 write_timing_model -library_name ${design}_$env(VIEW_CORNER) -cell_name $design $views/${design}_$env(VIEW_CORNER).lib
 puts "views: $views/${design}_$env(VIEW_CORNER).lib"
 
+# Give flat timing at the top the routed parasitics under this corner's name. The kit has one set of extraction
+# rules, so every corner gets the same extraction.
+file copy -force $results/6_final.spef $views/${design}_$env(VIEW_CORNER).spef
+puts "views: $views/${design}_$env(VIEW_CORNER).spef"
+
 # Write the abstract and the netlist once, with the slow view
 if {$env(VIEW_CORNER) eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
