@@ -21,6 +21,7 @@ REFRESH_GAP = 32
 TAKEIN_DELAY = 3
 CLEAR_CYCLES = 128
 LFSR_SEED = 0xACE1
+PASS_SPACING = 16
 
 INSERT, REMOVE, FINAL, END = 0, 1, 2, 3
 ENQ, DEQ, WALK = 0, 1, 2
@@ -113,6 +114,15 @@ class LinkMemory:
         descriptor = self.descriptors[pointer]
         return descriptor.next, descriptor.key, descriptor.length, descriptor.next is None
 
+    def place(self, queue, pointer):
+        # Count the links from the head to the pointer, or None if the queue does not hold it
+        current = self.heads.get(queue)
+        for place in range(self.lengths.get(queue, 0)):
+            if current == pointer:
+                return place
+            current = self.descriptors[current].next
+        return None
+
 
 @dataclass
 class Slot:
@@ -126,6 +136,7 @@ class Slot:
     drain_mark: int | None = None
     highest: int = -1
     restart: bool = False
+    marked: bool = False
     context: "Context | None" = None
     ledger: dict = field(default_factory=dict)
 
@@ -134,8 +145,13 @@ class Slot:
         self.dequeued = self.window = self.tail = self.walked = 0
         self.boundary = self.drain_mark = None
         self.highest = -1
-        self.restart = False
+        self.restart = self.marked = False
         self.ledger = {}
+
+    @property
+    def unwalked(self):
+        # A take-in that found the queue empty leaves its lookup window unwalked until it is dequeued
+        return self.walked < self.boundary and self.dequeued < self.boundary
 
 
 @dataclass
@@ -151,12 +167,25 @@ class Context:
 
 
 @dataclass
+class Visit:
+    slot: int
+    queue: int
+    dequeued: int = 0
+    length: int | None = None
+    position: int = 0
+    pointer: int | None = None
+    in_flight: bool = False
+    cancelled: bool = False
+
+
+@dataclass
 class Request:
     cycle: int
-    context: Context
+    context: Context | None
     head: bool
     position: int
     payload: tuple
+    visit: Visit | None = None
 
 
 @dataclass
@@ -168,9 +197,16 @@ class Entry:
 
 
 class OccModel:
-    def __init__(self, seeds, banks=8, threshold=256, choose_probe=None):
+    def __init__(self, seeds, banks=8, threshold=256, choose_probe=None, probe_pass=True):
         self.banks = banks
         self.threshold = threshold
+        self.probe_pass = probe_pass
+        self.visit = None
+        self.visited = SLOTS - 1
+        self.last_pass_read = -PASS_SPACING
+        self.pass_request = False
+        self.clear_before = False
+        self.hold = None
         self.sketch = Sketch(seeds, banks)
         self.link = LinkMemory()
         self.slots = [None] * SLOTS
@@ -193,7 +229,8 @@ class OccModel:
         self.clearing = 0
         self.cycle = 0
         self.status = dict(events_taken=0, cng_dropped=0, probes=0, descriptors=0, walk_cycles=0, updates=0,
-                           relookups=0, takeins=0, drains=0, restarts=0)
+                           relookups=0, takeins=0, drains=0, restarts=0, pass_visits=0, pass_reads=0,
+                           pass_overtaken=0, pass_keys=0, pass_probes=0, pass_dropped=0)
 
     @property
     def active(self):
@@ -217,6 +254,7 @@ class OccModel:
     def stop_all(self):
         # Stop every walk and forget the counted positions; draining slots go at once
         self.takeins.clear()
+        self.cancel_visit()
         for index, slot in enumerate(self.slots):
             if slot is None:
                 continue
@@ -227,6 +265,7 @@ class OccModel:
                 slot.fresh("idle")
 
     def restart_all(self):
+        self.cancel_visit()
         for index, slot in enumerate(self.slots):
             if slot is None:
                 continue
@@ -271,6 +310,7 @@ class OccModel:
         slot = self.slots[context.slot]
         position = context.position
         if context.last or position >= slot.boundary or slot.dequeued >= slot.boundary:
+            slot.marked = True
             self.release(context)
             return None
 
@@ -282,7 +322,7 @@ class OccModel:
 
     def take_in(self):
         context = next((context for context in self.contexts if context.slot is None and not context.in_flight), None)
-        if not self.takeins or self.takeins[0][0] > self.cycle or context is None:
+        if not self.takeins or self.takeins[0][0] > self.cycle or context is None or self.clear_before:
             return None
         _, index = self.takeins.popleft()
         slot = self.slots[index]
@@ -295,15 +335,99 @@ class OccModel:
 
     def link_request(self):
         # A response at the port last cycle drives this cycle's request; head lookups take the other cycles
+        self.pass_request = False
         due = next((context for context in self.contexts if context.due == self.cycle), None)
         if due is not None:
             due.due = None
             return self.continue_walk(due)
         if not self.active:
             return None
-        return self.take_in()
+        return self.take_in() or self.pass_step()
+
+    # Probe pass
+
+    def cancel_visit(self):
+        # A visit with a request in flight lasts until the response, which is then dropped
+        if self.visit is not None:
+            if self.visit.in_flight:
+                self.visit.cancelled = True
+            else:
+                self.visit = None
+
+    def pick(self):
+        # Round robin over the counting slots whose walk has ended, from above the last one visited
+        for offset in range(1, SLOTS + 1):
+            index = (self.visited + offset) % SLOTS
+            slot = self.slots[index]
+            if slot is not None and slot.marked and slot.state == "counting" and not slot.unwalked:
+                return index
+        return None
+
+    def pass_step(self):
+        if not self.probe_pass:
+            return None
+        visit = self.visit
+
+        # Overtaken: end the visit, since the pointer may name a freed descriptor
+        if visit is not None and visit.length is not None and not visit.in_flight and visit.dequeued > visit.position:
+            self.status["pass_overtaken"] += 1
+            self.visit = visit = None
+
+        busy = sum(context.slot is not None or context.in_flight for context in self.contexts)
+        if busy == CONTEXTS or self.clear_before:
+            return None
+
+        if visit is None:
+            index = self.pick()
+            if index is None:
+                return None
+            self.visit = visit = Visit(index, self.slots[index].queue)
+            self.visited = index
+            self.status["pass_visits"] += 1
+            return self.send_pass(visit, True, visit.queue)
+
+        if visit.in_flight or self.cycle - self.last_pass_read < PASS_SPACING:
+            return None
+        place = self.link.place(visit.queue, visit.pointer)
+        assert place == visit.position - visit.dequeued, f"probe pass read of slot {visit.slot} is not live"
+        self.last_pass_read = self.cycle
+        self.status["pass_reads"] += 1
+        return self.send_pass(visit, False, visit.pointer)
+
+    def send_pass(self, visit, head, address):
+        payload = self.link.head(address) if head else self.link.read(address)
+        visit.in_flight = True
+        self.pass_request = True
+        self.requests.append(Request(self.cycle, None, head, visit.position, payload, visit))
+        return head, address
+
+    def respond_pass(self, request, lanes):
+        visit = request.visit
+        visit.in_flight = False
+        if visit.cancelled:
+            self.visit = None
+            return
+
+        if request.head:
+            pointer, count = request.payload
+            visit.length, visit.pointer = count, pointer
+            if count == 0:
+                self.visit = None
+            return
+
+        # Send the key as a zero-length update; nothing is added
+        pointer, key, _, _ = request.payload
+        lanes[WALK] = (visit.slot, key, 0)
+        self.status["pass_keys"] += 1
+        visit.position += 1
+        visit.pointer = pointer
+        if visit.position >= visit.length:
+            self.visit = None
 
     def respond(self, request, lanes):
+        if request.visit is not None:
+            self.respond_pass(request, lanes)
+            return
         context = request.context
         context.in_flight = False
         if context.stopped or context.slot is None:
@@ -318,6 +442,7 @@ class OccModel:
                 slot.tail = slot.boundary
                 slot.state = "counting"
                 if count == 0:
+                    slot.marked = True
                     self.release(context)
                     return
             slot.walked = request.position
@@ -350,6 +475,8 @@ class OccModel:
     def dequeue(self, queue, key, length, lanes):
         descriptor = self.link.dequeue(queue)
         assert (descriptor.key, descriptor.length) == (key, length), "dequeue does not match the queue's head"
+        if self.visit is not None and self.visit.queue == queue:
+            self.visit.dequeued += 1
         index = self.monitored.get(queue)
         if index is None:
             return
@@ -414,7 +541,10 @@ class OccModel:
             self.takeins = deque(item for item in self.takeins if item[1] != index)
         slot.state = "draining"
         slot.drain_mark = slot.tail if slot.boundary is not None else None
+        slot.marked = False
         self.stop_walk(slot)
+        if self.visit is not None and self.visit.slot == index:
+            self.cancel_visit()
         self.status["drains"] += 1
 
     def end_drain(self):
@@ -423,6 +553,10 @@ class OccModel:
             if slot is None or slot.state != "draining":
                 continue
             if slot.context is not None or self.probe_busy[index] or slot.dequeued <= slot.highest:
+                continue
+            if self.visit is not None and self.visit.slot == index and self.visit.in_flight:
+                continue
+            if self.hold is not None and self.hold[0] == index:
                 continue
             assert not slot.ledger, f"slot {index} freed with counted positions {sorted(slot.ledger)}"
             if slot.restart:
@@ -451,6 +585,28 @@ class OccModel:
 
     # Probes and candidates
 
+    def hold_key(self, lanes, allowed):
+        # Only probe pass keys have delta 0 here, because the refresh comes later in the cycle
+        key = lanes[WALK] if lanes[WALK] is not None and lanes[WALK][2] == 0 else None
+        held = self.hold
+        if held is None:
+            if key is not None and not allowed:
+                self.hold = key
+                lanes[WALK] = None
+            return allowed, key is not None
+
+        # Launch the held key ahead of any sampled probe, on an idle walk lane or in place of the next key
+        if allowed and (lanes[WALK] is None or key is not None):
+            self.hold = key
+            lanes[WALK] = held
+            return True, True
+
+        # Drop a second key that finds the hold full; the next visit reads it again
+        if key is not None:
+            lanes[WALK] = None
+            self.status["pass_dropped"] += 1
+        return False, False
+
     def lfsr_choice(self, lanes):
         start = self.lfsr % 3
         return next((lane % 3 for lane in range(start, start + 3) if lanes[lane % 3] is not None), None)
@@ -466,8 +622,9 @@ class OccModel:
                 return index, oldest.key, 0
         return None
 
-    def probe(self, lanes, refreshing):
-        lane = WALK if refreshing else self.choose_probe(lanes)
+    def probe(self, lanes):
+        zero = lanes[WALK] is not None and lanes[WALK][2] == 0
+        lane = WALK if zero else self.choose_probe(lanes)
         if lane is None:
             return None
         index, key, _ = lanes[lane]
@@ -534,18 +691,20 @@ class OccModel:
 
         # Broadcast and probe; a minimum entering the candidate queue holds the probe back
         probed = None
-        if self.active:
+        if not self.active:
+            self.hold = None
+        else:
             allowed = self.cycle - self.last_probe >= 2
             allowed &= not (self.flights and self.flights[0][0] + MINIMUM_LATENCY == self.cycle)
-            refreshing = False
+            allowed, passing = self.hold_key(lanes, allowed)
             if allowed and lanes[WALK] is None and self.cycle - self.last_refresh >= REFRESH_GAP:
                 lanes[WALK] = self.refresh()
-                refreshing = lanes[WALK] is not None
             updates = [lane for lane in lanes if lane is not None]
             self.sketch.apply(updates)
             self.status["updates"] += len(updates)
             if allowed:
-                probed = self.probe(lanes, refreshing)
+                probed = self.probe(lanes)
+                self.status["pass_probes"] += passing
         self.finish_probes()
         self.end_drain()
         if any(context.slot is not None for context in self.contexts):
@@ -557,10 +716,11 @@ class OccModel:
             if not self.clearing:
                 self.restart_all()
 
+        self.clear_before = cng is not None and not cng[1]
         report = self.report_queue.popleft() if self.report_queue else None
         self.lfsr = (self.lfsr << 1 & 0xFFFF) | ((self.lfsr >> 15 ^ self.lfsr >> 14 ^ self.lfsr >> 12 ^ self.lfsr >> 3) & 1)
         self.cycle += 1
-        return dict(request=request, lanes=lanes, probe=probed, report=report)
+        return dict(request=request, pass_request=self.pass_request, lanes=lanes, probe=probed, report=report)
 
     # Checks
 
@@ -581,9 +741,9 @@ def random_seeds(rng):
     return [[rng.getrandbits(16) for _ in range(SEED_BITS)] for _ in range(ROWS)]
 
 
-def workload(cycles, seed, banks, queues, toggle):
+def workload(cycles, seed, banks, queues, toggle, probe_pass=True):
     rng = random.Random(seed)
-    model = OccModel(random_seeds(rng), banks=banks, threshold=64)
+    model = OccModel(random_seeds(rng), banks=banks, threshold=64, probe_pass=probe_pass)
     model.set_enable(True)
     flows = {queue: [rng.getrandbits(64) for _ in range(6)] for queue in range(queues)}
     contents = {queue: deque() for queue in range(queues)}
@@ -653,9 +813,11 @@ def main():
     parser.add_argument("--banks", type=int, default=8)
     parser.add_argument("--queues", type=int, default=40)
     parser.add_argument("--toggle", action="store_true", help="disable and enable sampling half way")
+    parser.add_argument("--no-probe-pass", dest="probe_pass", action="store_false", help="turn the probe pass off")
     arguments = parser.parse_args()
 
-    model, kinds = workload(arguments.cycles, arguments.seed, arguments.banks, arguments.queues, arguments.toggle)
+    model, kinds = workload(arguments.cycles, arguments.seed, arguments.banks, arguments.queues, arguments.toggle,
+                            arguments.probe_pass)
     print()
     for name, value in model.status.items():
         print(f"{name:16s} {value}")
