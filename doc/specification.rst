@@ -782,10 +782,10 @@ A slot is marked for the pass when its walk ends on a live answer while the
 slot is counting. The mark is removed by the slot's drain start, its take-in, a
 restart of all slots and a fall of sampling. The pass visits marked slots in
 round robin, from the lowest marked slot above the last one visited. Walking,
-draining, pending and stale slots are never visited. A slot whose take-in found
-an empty queue, so that positions below its boundary were never walked, is
-skipped until those positions have been dequeued, because their keys were
-never counted.
+draining and pending slots are never visited. A slot whose take-in found an
+empty queue, so that positions below its boundary were never walked, reads
+nothing until those positions have been dequeued, because their keys were
+never counted. Its visit ends at the answer of the head lookup.
 
 Each visit starts with a fresh head lookup by queue id and then reads
 positions 0 to n - 1 from the head that it returns, where n is the length given
@@ -827,8 +827,10 @@ Known weaknesses
 The block as built has these known weaknesses.
 
 * The probe pass reads one position in 16 cycles, so a round over long queues
-  takes 16 cycles per live position, and a queue dequeued more often than about
-  once in 16 cycles ends its visit early (see `Probe pass for standing flows`_).
+  takes 16 cycles per live position. Its first read comes 7 cycles after the
+  head lookup, so a queue dequeued at least once in 7 cycles is never read by
+  the pass, and one dequeued once in 8 to 15 cycles is read only near its head
+  (see `Probe pass for standing flows`_).
 * The probe pass takes up to one probe in eight, so a lone packet's own probe
   is taken less often while the pass runs.
 * Walks of short queues are slower than one descriptor in two cycles (see
