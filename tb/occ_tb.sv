@@ -657,7 +657,7 @@ module occ_tb;
             if (i >= 6) value = '0;
             if (i == 0) value = {14'h0, 2'(rng.range(1, 3))};
           end
-          SEEDS_ONE_BANK: value = i < 9 ? 16'(1 << order[i]) : 16'h0000;
+          SEEDS_ONE_BANK: value = i < 9 ? 16'(1 << order[i]) : i < 12 ? 16'(1 << (i + 4)) : 16'h0000;
           default: begin
             if (i >= 8) value = '0;
             if (i < 7) value[15:9] = '0;
@@ -751,6 +751,13 @@ module occ_tb;
 
   // Both resets from time 0 for the minimum length, then ready
   task automatic power_up();
+    // Give the resets a falling edge ahead of the first clock edge, so that a random start state of the
+    // synchronisers is cleared before any register is judged
+    if ($realtime == 0.0) begin
+      core_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      #0.05;
+    end
     assert_core_reset();
     assert_ring_reset();
     repeat (2) @(ring.tick);
@@ -769,10 +776,13 @@ module occ_tb;
   endtask
 
   task automatic check_identity();
-    ring.read_batch('{0, 1, 2, 3, 4, 0}, '{REG_ID, REG_ID, REG_ID, REG_ID, REG_ID, REG_THRESHOLD});
+    ring.read_batch('{0, 1, 2, 3, 4, 0, 1, 2, 3, 4}, '{REG_ID, REG_ID, REG_ID, REG_ID, REG_ID, REG_THRESHOLD,
+                                                      ROW_STATUS, ROW_STATUS, ROW_STATUS, ROW_STATUS});
     if (ring.batch_value[0] != TOP_ID) fail($sformatf("top ID reads %h", ring.batch_value[0]));
-    for (int r = 0; r < ROWS; r++)
+    for (int r = 0; r < ROWS; r++) begin
       if (ring.batch_value[r + 1] != ROW_ID) fail($sformatf("row %0d ID reads %h", r, ring.batch_value[r + 1]));
+      if (ring.batch_value[r + 6] != 16'h0001) fail($sformatf("row %0d STATUS reads %h once ready", r, ring.batch_value[r + 6]));
+    end
 
     // Replays after later resets are judged against the value read here
     threshold_default = ring.batch_value[5];
@@ -910,6 +920,8 @@ module occ_tb;
     $display("occ_tb: %0d cycles, %0d reads, %0d take-ins, %0d re-lookups, reports %0d/%0d/%0d/%0d, %0d counts checked",
              cycle, model.reads, model.takeins, model.relookups, model.report_count[0], model.report_count[1],
              model.report_count[2], model.report_count[3], model.count_checks);
+    if (model.rewalk_lookups > 0)
+      $display("occ_tb: second walks: %0d head lookups, %0d reads", model.rewalk_lookups, model.rewalk_reads);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1003,12 +1015,16 @@ module occ_tb;
     probes = longint'({ring.batch_value[7], ring.batch_value[6]});
   endtask
 
-  // Lanes of one cycle on one counter count once, so rows differ a little; a refresh probe counts as a lane
+  // Lanes of one cycle on one counter count once, so rows differ a little. Zero-length probes are lanes
+  // too, so every probe raises the upper bound.
   task automatic check_row_updates();
-    $display("occ_tb: rows accepted %0d %0d %0d %0d lanes, the counting rules made %0d updates",
-             row_updates[0], row_updates[1], row_updates[2], row_updates[3], model.updates);
+    longint probes;
+    read32(0, REG_PROBES, probes);
+    $display("occ_tb: rows accepted %0d %0d %0d %0d lanes, the counting rules made %0d updates, %0d probes",
+             row_updates[0], row_updates[1], row_updates[2], row_updates[3], model.updates, probes);
     for (int r = 0; r < ROWS; r++)
-      if (row_updates[r] + row_lost[r] < model.updates * 9 / 10 || row_updates[r] + row_lost[r] > model.updates * 3 / 2 + 200)
+      if (row_updates[r] + row_lost[r] < model.updates * 9 / 10 ||
+          row_updates[r] + row_lost[r] > model.updates * 3 / 2 + probes + 200)
         fail($sformatf("row %0d accepted %0d lanes for %0d updates", r, row_updates[r], model.updates));
   endtask
 
@@ -1135,7 +1151,8 @@ module occ_tb;
     if (taken_after - taken_before != offered) fail("EVENTS_TAKEN differs from the events offered");
     $display("occ_tb: DESCRIPTORS %0d (%0d processed by the rules), WALK_CYCLES %0d, PROBES %0d",
              descriptors_reg, model.descriptors, walk_reg, probes_reg);
-    if (descriptors_reg != model.descriptors) fail("DESCRIPTORS differs from the descriptor responses processed");
+    if (descriptors_reg < model.descriptors || descriptors_reg > model.descriptors + model.rewalk_reads)
+      fail("DESCRIPTORS differs from the descriptor responses processed");
     cycles_per_descriptor = model.four_walk_reads > 0 ? real'(model.four_walk_cycles) / real'(model.four_walk_reads) : 99.0;
     $display("occ_tb: %0d cycles with four walks active, %0d descriptor reads in them", model.four_walk_cycles, model.four_walk_reads);
     if (model.four_walk_cycles < 500) fail("fewer than 500 cycles with four walks active");
@@ -1203,11 +1220,80 @@ module occ_tb;
     wait_events_sent();
     wait_walks(1000);
     measure(second, walked, 60000);
+
+    $display("occ_tb: one_flow: a flow beyond the counter limit");
+    saturate_flow();
     check_no_loss();
+  endtask
+
+  // Counters stop at 65,535, and the insert carries the clamped minimum
+  task automatic saturate_flow();
+    int queue;
+    bit [63:0] flow;
+    int from;
+    int found = -1;
+    queue = new_queue();
+    flow = new_flow();
+    set_flag(queue);
+    wait_counting(queue, 400);
+    wait_walks(200);
+    set_threshold(COUNT_MAX);
+    model.sketch.saturate = 1'b1;
+    from = model.log.size();
+    for (int i = 0; i < 132; i++) push_enq(queue, flow, 511, cycle + 1 + i);
+    wait_events_sent();
+    for (int attempt = 0; attempt < 4 && found < 0; attempt++) begin
+      wait_report(from, 0, queue, flow, 60, found);
+      if (found < 0) push_enq(queue, flow, 1, cycle + 1);
+    end
+    if (found < 0) fail($sformatf("flow %h of %0d cells never reported at THRESHOLD %0d", flow, 132 * 511, COUNT_MAX));
+    else if (model.log[found].count != COUNT_MAX)
+      fail($sformatf("flow %h of %0d cells reported with count %0d, not the limit", flow, 132 * 511, model.log[found].count));
+    else $display("occ_tb: flow %h of queue %0d stops at %0d cells", flow, queue, model.log[found].count);
   endtask
 
   //--------------------------------------------------------------------------
   // overflow: every update in one bank of every row
+
+  // Key bits 11 to 9 pick the bank and bits 8 to 0 the counter, the same in every row
+  function automatic bit [63:0] bank_key(int bank, int index);
+    return 64'((bank << 9) | index);
+  endfunction
+
+  // Bursts of two lanes a cycle into each bank in turn, short of a full table, with merges on both
+  // lanes. One heavy key of each bank must then be listed with its exact count.
+  task automatic every_bank(int queue);
+    int other;
+    bit [63:0] heavy [8];
+    other = new_queue();
+    set_flag(other);
+    wait_counting(other, 400);
+    wait_walks(200);
+    set_threshold(1000);
+    $display("occ_tb: overflow: bursts into each bank of every row");
+    for (int bank = 0; bank < 8; bank++) begin
+      heavy[bank] = bank_key(bank, 40);
+
+      // Put the dequeue packets in place, every fourth one a repeat of the key before. The heavy key
+      // comes in the middle of the burst, where its later packets merge into a waiting entry.
+      for (int j = 0; j < 24; j++) push_enq(queue, bank_key(bank, j % 4 == 3 ? j - 1 : j), rng.range(16, 200), cycle + 1 + j);
+      wait_events_sent();
+      wait_cycles(4);
+      for (int j = 0; j < 24; j++) begin
+        push_deq(queue, cycle + 1 + j);
+        if (j >= 12 && j < 15) push_enq(other, heavy[bank], 400, cycle + 1 + j);
+        else push_enq(other, bank_key(bank, 41 + j / 2), 300, cycle + 1 + j);
+      end
+      wait_events_sent();
+      wait_cycles(20);
+    end
+    foreach (heavy[bank]) ensure_listed(other, heavy[bank], "heavy key after the bank bursts");
+    check_no_loss();
+    clear_flag(other);
+    dequeue_all(other);
+    wait_freed(other, 1000);
+    set_threshold(60000);
+  endtask
 
   task automatic run_overflow();
     int queue;
@@ -1218,6 +1304,7 @@ module occ_tb;
     int cng_dropped;
     int expected;
     longint sum;
+    longint second_reads;
 
     cycle_limit = 16000;
     power_up();
@@ -1225,17 +1312,20 @@ module occ_tb;
     queue = new_queue();
     set_flag(queue);
     wait_counting(queue, 400);
+    every_bank(queue);
 
     // One lane a cycle fills nothing, then two lanes a cycle to distinct counters of bank 0
     $display("occ_tb: overflow: two updates a cycle into bank 0 of every row");
     for (int i = 0; i < 100; i++) push_enq(queue, 64'(i), 5, cycle + 1 + i);
     wait_events_sent();
     model.counts_reliable = 1'b0;
+    second_reads = model.rewalk_reads;
     for (int i = 0; i < 200; i++) begin
       push_enq(queue, 64'(100 + i), 5, cycle + 1 + i);
       push_deq(queue, cycle + 1 + i);
     end
     wait_quiet(100);
+    second_reads = model.rewalk_reads - second_reads;
 
     // Each row drops about one update a cycle once its table is full
     expected = 200 - DEPTH;
@@ -1243,9 +1333,10 @@ module occ_tb;
     for (int r = 0; r < ROWS; r++) lost[r] = row_lost[r];
     $display("occ_tb: overflow: rows lost %0d %0d %0d %0d of %0d lanes (expected about %0d), lost probe results %0d, probes retired on reuse %0d",
              lost[0], lost[1], lost[2], lost[3], row_updates[0] + lost[0], expected, top_lost, probes_lost);
+    // Each key that the probe pass reads is one more lane, and may be lost too
     for (int r = 0; r < ROWS; r++) begin
-      if (lost[r] < expected - 3 || lost[r] > expected + 3)
-        fail($sformatf("row %0d lost %0d updates, expected %0d to %0d", r, lost[r], expected - 3, expected + 3));
+      if (lost[r] < expected - 3 || lost[r] > expected + 3 + second_reads)
+        fail($sformatf("row %0d lost %0d updates, expected %0d to %0d", r, lost[r], expected - 3, expected + 3 + second_reads));
       if (lost[r] != lost[0]) fail("rows lost different numbers of updates under the same traffic");
     end
     if (top_lost == 0) fail("no lost probe reached the spine's UPDATES_LOST");
@@ -1268,15 +1359,40 @@ module occ_tb;
     measure(queue, 64'(250), 60000);
     read32(1, ROW_UPDATES_LOST, sum);
     if (sum != lost[0]) fail("updates lost after the overflow ended");
+
+    // Read the whole 32-bit counters once
+    read32(0, REG_UPDATES_LOST, sum);
+    if (sum != top_lost) fail($sformatf("UPDATES_LOST reads %0d as 32 bits, %0d as its low half", sum, top_lost));
+    read32(4, ROW_UPDATES, sum);
+    if (sum < row_updates[3]) fail($sformatf("row 3 UPDATES fell from %0d to %0d", row_updates[3], sum));
   endtask
 
   //--------------------------------------------------------------------------
   // candidates: eight flows fill a table and drain, then a ninth must enter
 
+  // The replaced entry must be the listed flow with the lowest count
+  task automatic check_victim(int queue, bit [63:0] flows [10], int from);
+    slot_record s = model.lookup(queue);
+    int insert = -1;
+    int lowest = 0;
+    for (int i = from; i < model.log.size(); i++) if (model.log[i].kind == 0 && model.log[i].key == flows[8]) insert = i;
+    for (int k = 1; k < 8; k++)
+      if (model.sketch.minimum(model.slot_bits(s), flows[k]) < model.sketch.minimum(model.slot_bits(s), flows[lowest])) lowest = k;
+    if (insert <= from || model.log[insert - 1].kind != 1) begin
+      fail($sformatf("insert of key %h in queue %0d without a replacement remove", flows[8], queue));
+    end else if (model.log[insert - 1].key != flows[lowest]) begin
+      fail($sformatf("replacement removed key %h with count %0d, not key %h with the lowest count %0d", model.log[insert - 1].key,
+                     model.log[insert - 1].count, flows[lowest], model.sketch.minimum(model.slot_bits(s), flows[lowest])));
+    end else begin
+      $display("occ_tb: candidates: key %h with %0d cells replaced", flows[lowest], model.log[insert - 1].count);
+    end
+  endtask
+
   task automatic run_candidates();
     int queue;
     bit [63:0] flows [10];
     int packets;
+    int from;
 
     cycle_limit = 16000;
     power_up();
@@ -1286,17 +1402,28 @@ module occ_tb;
     set_flag(queue);
     wait_counting(queue, 400);
 
-    $display("occ_tb: candidates: eight flows of 3000 cells");
-    for (int round = 0; round < 6; round++)
-      for (int k = 0; k < 8; k++) push_enq(queue, flows[k], 500, cycle + 1 + 2 * (round * 8 + k));
+    // Counts below 2,956 with bit 8 clear, so that an entry's rank must use its own count
+    $display("occ_tb: candidates: eight flows of 2700 and 2800 cells");
+    for (int round = 0; round < 7; round++)
+      for (int k = 0; k < 8; k++)
+        if (k > 0 || round < 6) push_enq(queue, flows[k], k == 0 ? 450 : 400, cycle + 1 + 2 * (round * 8 + k));
     wait_events_sent();
     wait_cycles(60);
     for (int k = 0; k < 8; k++) ensure_listed(queue, flows[k], "table fill");
 
-    $display("occ_tb: candidates: a heavier flow replaces one entry");
-    for (int i = 0; i < 8; i++) push_enq(queue, flows[8], 500, cycle + 1 + 2 * i);
+    // Wait for refreshes to bring every stored count up to date, then match the lowest entry just
+    // before the probe that replaces it
+    $display("occ_tb: candidates: a heavier flow replaces the lowest entry");
+    wait_cycles(300);
+    for (int i = 0; i < 5; i++) push_enq(queue, flows[8], 500, cycle + 1 + 2 * i);
+    wait_events_sent();
+    wait_cycles(300);
+    from = model.log.size();
+    push_enq(queue, flows[0], 1, cycle + 1);
+    push_enq(queue, flows[8], 500, cycle + 3);
     wait_events_sent();
     ensure_listed(queue, flows[8], "replacement");
+    check_victim(queue, flows, from);
 
     $display("occ_tb: candidates: every flow leaves the queue");
     packets = model.memory.size(queue);
@@ -1327,8 +1454,10 @@ module occ_tb;
     longint last;
     longint reads;
     real ratio;
+    int extras [$];
+    bit [63:0] owned [$];
 
-    cycle_limit = 12000;
+    cycle_limit = 16000;
     power_up();
     configure(SEEDS_SMALL, 60000);
     $display("occ_tb: walk_turnover: 24 queues of 12 packets");
@@ -1336,6 +1465,7 @@ module occ_tb;
       queues.push_back(new_queue());
       flows.delete();
       for (int k = 0; k < 2; k++) flows.push_back(new_flow());
+      owned.push_back(flows[0]);
       prefill(queues[i], flows, 12, 1, 64);
     end
     reads_before = model.reads;
@@ -1362,7 +1492,10 @@ module occ_tb;
     measure(queues[0], model.memory.key[model.memory.list(queues[0]).pointers[0]], 60000);
 
     // Flags beyond the 32 slots are dropped and counted
-    for (int i = 0; i < 10; i++) push_flag(new_queue(), 1'b1, cycle + 1 + i);
+    for (int i = 0; i < 10; i++) begin
+      extras.push_back(new_queue());
+      push_flag(extras[i], 1'b1, cycle + 1 + i);
+    end
     wait_events_sent();
     wait_walks(500);
     begin
@@ -1378,6 +1511,67 @@ module occ_tb;
       if (rows_lost != 0 || top_lost != 0 || probes_lost != 0 || reports_dropped != 0) fail("updates, probes or reports were lost");
       check_row_updates();
     end
+
+    // Give entries to high slots too, so that refreshes and searches reach them
+    measure(queues[20], model.memory.key[model.memory.list(queues[20]).pointers[0]], 60000);
+    measure(extras[0], new_flow(), 60000);
+    every_slot(queues, extras[0:7], owned);
+  endtask
+
+  function automatic int listed_entries();
+    int count = 0;
+    foreach (model.slots[i]) if (model.slots[i] != null) count += model.slots[i].table_count.size();
+    return count;
+  endfunction
+
+  // Drain the 24 walked slots with a restart pending, give every slot entries, then free them all
+  task automatic every_slot(int walked [$], int empty [$], bit [63:0] owned [$]);
+    int held [$];
+
+    // Give the empty queues a counted packet, so that no drain can end before its restart flag
+    $display("occ_tb: walk_turnover: a restart in each of 32 slots");
+    held = walked;
+    foreach (empty[i]) held.push_back(empty[i]);
+    foreach (empty[i]) push_enq(empty[i], owned[i], 10, cycle + 1 + i);
+    wait_quiet(20);
+    foreach (held[i]) begin
+      push_flag(held[i], 1'b0, cycle + 1 + 2 * i);
+      push_flag(held[i], 1'b1, cycle + 2 + 2 * i);
+    end
+    wait_events_sent();
+    foreach (held[i]) dequeue_all(held[i]);
+    wait_cycles(150);
+    wait_walks(1000);
+    foreach (held[i]) begin
+      slot_record s = model.lookup(held[i]);
+      if (s == null || s.takeins < 2 || s.phase != PHASE_COUNTING)
+        fail($sformatf("queue %0d was not taken in again after its drain", held[i]));
+    end
+
+    $display("occ_tb: walk_turnover: entries in all 32 slots, then every slot drains");
+    set_threshold(100);
+    foreach (held[i]) push_enq(held[i], owned[i % 8], 200, cycle + 1 + 6 * i);
+    wait_events_sent();
+    wait_cycles(60);
+    foreach (held[i]) ensure_listed(held[i], owned[i % 8], "entry in every slot");
+
+    // Refreshes alone must clear the entries once THRESHOLD is above them
+    set_threshold(1000);
+    for (int waited = 0; waited < 2500 && listed_entries() > 0; waited += 10) wait_cycles(10);
+    if (listed_entries() > 0) fail($sformatf("%0d entries above THRESHOLD left after 2500 cycles of refreshes", listed_entries()));
+
+    // Keys shared by four queues keep counts above THRESHOLD while a slot drains, so that a late probe
+    // of a freed slot would show
+    set_threshold(100);
+    for (int round = 0; round < 3; round++)
+      foreach (held[i]) push_enq(held[i], owned[i % 8], 200, cycle + 1 + round * held.size() + i);
+    wait_events_sent();
+    wait_cycles(60);
+    foreach (held[i]) push_flag(held[i], 1'b0, cycle + 1 + i);
+    wait_events_sent();
+    foreach (held[i]) dequeue_all(held[i], 3);
+    foreach (held[i]) wait_freed(held[i], 1000);
+    $display("occ_tb: walk_turnover: %0d final reports, %0d end-of-table reports", model.report_count[2], model.report_count[3]);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1432,6 +1626,7 @@ module occ_tb;
     wait_quiet(20);
     choose_seeds(SEEDS_SMALL, bits);
     program_seeds(bits);
+    check_seed_reads();
 
     $display("occ_tb: seed_change: sampling on, every slot taken in again");
     set_enable(1'b1);
@@ -1488,6 +1683,43 @@ module occ_tb;
   //--------------------------------------------------------------------------
   // drain: a drain right after the last walk update, a set during a drain, a clear before the head response
 
+  // Flag a new queue as soon as the first of eight final reports of a draining slot shows, so that
+  // the slot is taken again while the rest leave
+  task automatic retake_during_finals();
+    bit [63:0] flows [$];
+    int first = new_queue();
+    int second = new_queue();
+    int from;
+    int waited = 0;
+    bit seen = 1'b0;
+    for (int k = 0; k < 8; k++) flows.push_back(new_flow());
+    for (int i = 0; i < 16; i++) push_enq(first, flows[i % 8], 400, cycle + 1 + i);
+    wait_events_sent();
+    set_flag(first);
+    wait_counting(first, 400);
+    wait_walks(500);
+    wait_cycles(40);
+    from = model.log.size();
+    push_flag(first, 1'b0, cycle + 1);
+    wait_events_sent();
+    dequeue_all(first);
+    while (!seen && waited < 500) begin
+      for (int i = from; i < model.log.size(); i++) if (model.log[i].kind == 2 && model.log[i].queue == first) seen = 1'b1;
+      if (!seen) begin
+        wait_cycles(1);
+        waited++;
+      end
+    end
+    if (!seen) fail($sformatf("no final report of queue %0d", first));
+    push_flag(second, 1'b1, cycle + 1);
+    wait_events_sent();
+    wait_freed(first, 500);
+    wait_counting(second, 500);
+    wait_walks(200);
+    clear_flag(second);
+    wait_freed(second, 500);
+  endtask
+
   task automatic run_drain();
     bit [63:0] flows [$];
     int first;
@@ -1498,13 +1730,17 @@ module occ_tb;
     power_up();
     configure(SEEDS_SMALL, 300);
 
+    // Hold the three lowest slots, so that the drains below free and retake slot 3
+    for (int i = 0; i < 3; i++) set_flag(new_queue());
+    wait_walks(200);
+
     $display("occ_tb: drain: drains right after the last walk update, the slot taken at once");
     for (int delay = 0; delay < 6; delay++) begin
       longint at;
       first = new_queue();
       second = new_queue();
       flows.delete();
-      flows.push_back(new_flow());
+      for (int k = 0; k < 4; k++) flows.push_back(new_flow());
       prefill(first, flows, 4, 400, 400);
       flows.delete();
       flows.push_back(new_flow());
@@ -1524,6 +1760,9 @@ module occ_tb;
       dequeue_all(second);
       wait_freed(second, 1000);
     end
+
+    $display("occ_tb: drain: slot 3 taken again while its final reports leave");
+    retake_during_finals();
 
     $display("occ_tb: drain: set during the drain restarts the same queue");
     first = new_queue();
@@ -1861,6 +2100,15 @@ module occ_tb;
   //--------------------------------------------------------------------------
   // standing_flow: heavy flows that only their walk updates show
 
+  function automatic int standing_unlisted(int standing [$], bit [63:0] heavy [$]);
+    int count = 0;
+    foreach (standing[i]) begin
+      slot_record s = model.lookup(standing[i]);
+      if (s == null || !s.table_count.exists(heavy[i])) count++;
+    end
+    return count;
+  endfunction
+
   task automatic run_standing_flow();
     int busy [$];
     int standing [$];
@@ -1891,7 +2139,9 @@ module occ_tb;
     wait_events_sent();
     foreach (standing[i]) set_flag(standing[i]);
     wait_walks(2000);
-    wait_cycles(800);
+
+    // Give the probe pass time for a round over the standing queues, 16 cycles a position
+    for (int waited = 0; waited < 3200 && standing_unlisted(standing, heavy) > 0; waited += 20) wait_cycles(20);
     traffic_on = 1'b0;
     wait_quiet(60);
 
@@ -1960,6 +2210,51 @@ module occ_tb;
     if (ring.batch_value[5] != 0) fail($sformatf("SEED[3] of row 3 reads %h after a core reset", ring.batch_value[5]));
   endtask
 
+  // A frame refused while a read crosses carries one completed read, the earlier one or the crossing one
+  // if it lands before the reply words pass
+  task automatic check_refused_replies();
+    ring_frame crossing_read [ROWS + 1];
+    ring_frame refused [ROWS + 1];
+    bit [11:0] status;
+    ring.read_batch('{0, 1, 2, 3, 4}, '{REG_ID, REG_ID, REG_ID, REG_ID, REG_ID});
+    for (int hop = 0; hop <= ROWS; hop++) begin
+      status = hop == 0 ? REG_STATUS : ROW_STATUS;
+      ring.frame_tag++;
+      ring_send(hop, 1'b0, status, ring.frame_tag, crossing_read[hop]);
+      ring.frame_tag++;
+      ring_send(hop, 1'b0, REG_ID, ring.frame_tag, refused[hop], 1'b1);
+    end
+    for (int hop = 0; hop <= ROWS; hop++) begin
+      ring_wait(crossing_read[hop]);
+      ring_wait(refused[hop]);
+      status = hop == 0 ? REG_STATUS : ROW_STATUS;
+      if (!(crossing_read[hop].reply[2][11:0] == REG_ID && crossing_read[hop].reply[3] == (hop == 0 ? TOP_ID : ROW_ID)) &&
+          !(crossing_read[hop].reply[2][11:0] == status && crossing_read[hop].reply[3] == 16'h0001))
+        fail($sformatf("read of STATUS at hop %0d carries address %h with data %h, which is neither completed read",
+                       hop, crossing_read[hop].reply[2][11:0], crossing_read[hop].reply[3]));
+      if (refused[hop].code() == 2) begin
+        if (!(refused[hop].reply[2][11:0] == REG_ID && refused[hop].reply[3] == (hop == 0 ? TOP_ID : ROW_ID)) &&
+            !(refused[hop].reply[2][11:0] == status && refused[hop].reply[3] == 16'h0001))
+          fail($sformatf("frame refused at hop %0d carries address %h with data %h, which is neither completed read",
+                         hop, refused[hop].reply[2][11:0], refused[hop].reply[3]));
+      end else if (refused[hop].code() != 0 || refused[hop].reply[2][11:0] != status) begin
+        fail($sformatf("frame after a read of STATUS at hop %0d answered code %0d address %h", hop, refused[hop].code(),
+                       refused[hop].reply[2][11:0]));
+      end
+    end
+  endtask
+
+  // Reads of a seed while sampling is off change nothing, though their frames carry data words
+  task automatic check_seed_reads();
+    ring.read_batch('{1, 2, 3, 4, 1, 2, 3, 4}, '{ROW_SEED + 12'd3, ROW_SEED + 12'd3, ROW_SEED + 12'd3, ROW_SEED + 12'd3,
+                                                ROW_SEED + 12'd3, ROW_SEED + 12'd3, ROW_SEED + 12'd3, ROW_SEED + 12'd3});
+    for (int r = 0; r < ROWS; r++) begin
+      if (ring.batch_value[r] != model.sketch.seed[r][3] || ring.batch_value[r + 4] != model.sketch.seed[r][3])
+        fail($sformatf("SEED[3] of row %0d reads %h, then %h, programmed %h", r, ring.batch_value[r], ring.batch_value[r + 4],
+                       model.sketch.seed[r][3]));
+    end
+  endtask
+
   // Unlisted addresses answer code 3, read-only registers ignore writes, and a frame past the last node is untouched
   task automatic check_ring_codes();
     int code;
@@ -1980,15 +2275,41 @@ module occ_tb;
   endtask
 
   // A core reset in the middle of traffic
+  // Assert the core reset just after an edge that raised lnk_req_valid, which must fall before the next edge
+  task automatic reset_at_request(bit ring_too);
+    int waited = 0;
+    do begin
+      @(posedge core_clk);
+      #0.1;
+      waited++;
+    end while (lnk_req_valid !== 1'b1 && waited < 500);
+    if (lnk_req_valid !== 1'b1) fail("no link request to time the core reset against");
+    assert_core_reset();
+    if (ring_too) assert_ring_reset();
+    #40.0;
+    release_core_reset();
+    if (ring_too) release_ring_reset();
+  endtask
+
   task automatic core_reset_in_traffic(int queues [$], bit ring_too);
     ring_frame f;
     int ignored = new_queue();
+    int walked = new_queue();
+    bit [63:0] flows [$];
+
+    // Keep a walk going while sampling is on, so that requests are in flight when the reset comes
+    if (model.enabled) begin
+      flows.push_back(new_flow());
+      prefill(walked, flows, 30, 1, 40);
+      set_flag(walked);
+    end
     traffic_queues = queues;
     traffic_any = 1'b1;
     traffic_on = 1'b1;
     fork
       begin
-        reset_pulse(1'b1, ring_too);
+        if (model.enabled) reset_at_request(ring_too);
+        else reset_pulse(1'b1, ring_too);
         push_flag(ignored, 1'b1, core_release + 60);
         fork
           begin
@@ -2015,11 +2336,20 @@ module occ_tb;
   // Nothing may be replayed, and a write has crossed 8 ring cycles after its header, so a later ring reset keeps it.
   task automatic crossing(bit core_too, bit ring_too, int offset);
     ring_frame f;
+    ring_frame row_frame;
     bit [15:0] previous = 16'(model.threshold);
     bit [15:0] value;
     bit [15:0] now_value;
+    bit [15:0] row_value;
     do value = 16'(rng.next()); while (value == previous || value == threshold_default);
+    do row_value = 16'(rng.next()); while (row_value == 0);
+
+    // Follow with a seed write of u_row1, which reaches its node a few ring cycles after the top's write,
+    // so that the later offsets assert the core reset as the row's request starts
     ring_send(0, 1'b1, REG_THRESHOLD, value, f);
+    if (core_too && !ring_too) fork
+      ring_send(2, 1'b1, ROW_SEED + 12'd3, row_value, row_frame, 1'b1);
+    join_none
     @(ring.tick);
     repeat (offset) @(ring.tick);
     #(real'(rng.range(0, 99)) / 10.0);
@@ -2036,6 +2366,12 @@ module occ_tb;
       if (now_value != threshold_default)
         fail($sformatf("core reset %0d ring cycles into a write: THRESHOLD reads %h, not its reset value %h",
                        offset, now_value, threshold_default));
+
+      // The row is ready by now, so a dropped request must leave no refusal code behind
+      if (!ring_too) begin
+        read_ok(2, ROW_SEED + 12'd3, row_value);
+        if (row_value != 0) fail($sformatf("core reset %0d ring cycles into a write: SEED[3] of row 1 reads %h", offset, row_value));
+      end
     end else begin
       first_ring_frame(REG_THRESHOLD);
       read_ok(0, REG_THRESHOLD, now_value);
@@ -2052,7 +2388,7 @@ module occ_tb;
   task automatic run_resets();
     int queues [$];
 
-    cycle_limit = 24000;
+    cycle_limit = 30000;
 
     // Random start: the block runs unreset with events before the first reset
     core_rst_n = 1'b1;
@@ -2073,6 +2409,7 @@ module occ_tb;
     check_identity();
     if (threshold_default != 0) fail($sformatf("THRESHOLD reads %h after reset, expected 0000", threshold_default));
     check_ring_codes();
+    check_refused_replies();
     configure(SEEDS_SMALL, 3000);
     foreach (queues[i]) set_flag(queues[i]);
     random_traffic(6, 60);
@@ -2081,10 +2418,16 @@ module occ_tb;
     // Configuration, slots and sketch stay; the ring-domain register and the read-data registers clear
     $display("occ_tb: resets: ring reset alone in mid-traffic");
     write_ok(0, REG_SENSOR_CTRL, 16'h005A);
+    write_ok(0, REG_CONTROL, 16'hFFFF);
+    ring.read_batch('{0, 0, 0}, '{REG_SENSOR_CTRL, REG_SENSOR, REG_CONTROL});
+    if (ring.batch_value[0] != 16'h005A) fail($sformatf("SENSOR_CTRL reads %h, written 005A", ring.batch_value[0]));
+    if (ring.batch_value[1] != 16'h0AA5) fail($sformatf("SENSOR reads %h with SENSOR_CTRL 5A, expected 0AA5", ring.batch_value[1]));
+    if (ring.batch_value[2] != 16'h0001) fail($sformatf("CONTROL reads %h after a write of FFFF", ring.batch_value[2]));
     reset_pulse(1'b0, 1'b1);
     first_ring_frame(REG_SENSOR);
     ring.read_batch('{0, 0, 0, 0, 2}, '{REG_SENSOR, REG_THRESHOLD, REG_CONTROL, REG_SENSOR_CTRL, ROW_SEED + 12'd3});
     $display("occ_tb: resets: SENSOR reads %h", ring.batch_value[0]);
+    if (ring.batch_value[0] != 16'h00FF) fail($sformatf("SENSOR reads %h after the ring reset, expected 00FF", ring.batch_value[0]));
     if (ring.batch_value[1] != 16'(model.threshold)) fail($sformatf("THRESHOLD reads %h after the ring reset", ring.batch_value[1]));
     if (ring.batch_value[2] != 16'h0001) fail($sformatf("CONTROL reads %h after the ring reset", ring.batch_value[2]));
     if (ring.batch_value[3] != 0) fail($sformatf("SENSOR_CTRL reads %h after the ring reset, expected 0", ring.batch_value[3]));
@@ -2106,6 +2449,16 @@ module occ_tb;
     crossing(1'b0, 1'b1, 8);
     crossing(1'b1, 1'b1, 1);
     crossing(1'b1, 1'b1, 4);
+
+    // Change test_mode only while both resets are released and settled, so that no reset glitches.
+    // Drop it before the first access, because its open clock gates let register reads write.
+    $display("occ_tb: resets: both resets with the synchronisers bypassed");
+    test_mode = 1'b1;
+    reset_pulse(1'b1, 1'b1);
+    repeat (3) @(posedge ring_clk);
+    test_mode = 1'b0;
+    wait_ready();
+    check_defaults();
   endtask
 
   //--------------------------------------------------------------------------

@@ -156,9 +156,11 @@ package occ_tb_pkg;
     change_t history [ROWS][ROW_COUNTERS][$];
     bit [63:0] places [bit [68:0]];
     bit over_limit;
+    bit saturate;
 
     function new();
       over_limit = 1'b0;
+      saturate = 1'b0;
       for (int r = 0; r < ROWS; r++) begin
         for (int i = 0; i < SEED_BITS; i++) seed[r][i] = '0;
         for (int c = 0; c < ROW_COUNTERS; c++) value[r][c] = 0;
@@ -223,7 +225,10 @@ package occ_tb_pkg;
           fail($sformatf("testbench counter of row %0d fell below zero", r));
           value[r][c] = 0;
         end
-        if (value[r][c] > COUNT_MAX && !over_limit) begin
+        // Clamp only in a run that tests saturation, since every other run must stay below the limit
+        if (value[r][c] > COUNT_MAX && saturate) begin
+          value[r][c] = COUNT_MAX;
+        end else if (value[r][c] > COUNT_MAX && !over_limit) begin
           over_limit = 1'b1;
           fail("testbench traffic saturates a counter");
         end
@@ -239,6 +244,29 @@ package occ_tb_pkg;
         if (v < result) result = v;
       end
       return result;
+    endfunction
+
+    // A probe reads, in each row, one value that its counter held in [from, to]. Its result is the
+    // lowest of these, so it must be such a value of one row while every other row reached it.
+    function bit possible(bit [4:0] slot, bit [63:0] flow, longint from, longint to, int count);
+      bit [63:0] p = places_of(slot, flow);
+      bit found = 1'b0;
+      for (int r = 0; r < ROWS; r++) begin
+        int c = int'(p[16*r +: 16]);
+        int highest = 0;
+        bit hit;
+        for (int i = 0; i < history[r][c].size(); i++) if (history[r][c][i].cycle <= from) highest = history[r][c][i].value;
+        hit = highest == count;
+        for (int i = 0; i < history[r][c].size(); i++) begin
+          if (history[r][c][i].cycle > from && history[r][c][i].cycle <= to) begin
+            if (history[r][c][i].value > highest) highest = history[r][c][i].value;
+            if (history[r][c][i].value == count) hit = 1'b1;
+          end
+        end
+        if (highest < count) return 1'b0;
+        if (hit) found = 1'b1;
+      end
+      return found;
     endfunction
 
     // Lowest and highest four-row minimum that a probe made in [from, to] can return
@@ -353,6 +381,7 @@ package occ_tb_pkg;
     bit [63:0] data;
     bit [8:0] length;
     bit last;
+    bit rewalk;
   endclass
 
   class report_entry;
@@ -372,6 +401,7 @@ package occ_tb_pkg;
     slot_record slots [SLOTS];
     slot_record by_queue [int];
     link_request flight [$];
+    int rewalk_next [int];
     report_entry log [$];
     bit enabled;
     bit core_up;
@@ -388,6 +418,8 @@ package occ_tb_pkg;
 
     // Statistics
     longint reads;
+    longint rewalk_lookups;
+    longint rewalk_reads;
     longint head_lookups;
     longint takeins;
     longint relookups;
@@ -417,6 +449,8 @@ package occ_tb_pkg;
       count_checks = 0;
       worst_margin = 0;
       reads = 0;
+      rewalk_lookups = 0;
+      rewalk_reads = 0;
       head_lookups = 0;
       takeins = 0;
       relookups = 0;
@@ -539,9 +573,8 @@ package occ_tb_pkg;
       request.head = head;
       request.slot = null;
 
+      request.rewalk = 1'b0;
       if (!head) begin
-        reads++;
-        if (busy == CONTEXTS) four_walk_reads++;
         if (read_due && int'(address) == read_pointer) begin
           request.slot = due;
           request.position = due.position;
@@ -550,11 +583,20 @@ package occ_tb_pkg;
         end else if (read_due) begin
           fail($sformatf("walk of queue %0d: read of pointer %0d, expected position %0d at pointer %0d",
                          due.queue, address, due.position, read_pointer));
+        end else if (enabled && rewalk_next.exists(int'(address))) begin
+          request.rewalk = 1'b1;
+          rewalk_next[int'(address)]--;
+          if (rewalk_next[int'(address)] == 0) rewalk_next.delete(int'(address));
+          rewalk_reads++;
         end else begin
           fail($sformatf("descriptor read of pointer %0d (queue %0d, live %0d) that no walk has due",
                          address, memory.owner[address], memory.live[address]));
         end
-        if (!memory.live[address]) fail($sformatf("descriptor read of freed pointer %0d", address));
+        if (!request.rewalk) begin
+          reads++;
+          if (busy == CONTEXTS) four_walk_reads++;
+          if (!memory.live[address]) fail($sformatf("descriptor read of freed pointer %0d", address));
+        end
         request.pointer = memory.next_pointer[address];
         request.data = memory.key[address];
         request.length = memory.length[address];
@@ -588,6 +630,9 @@ package occ_tb_pkg;
           request.position = 0;
           takeins++;
           starved = 0;
+        end else if (enabled && !s.walking && !s.finished && (s.phase == PHASE_COUNTING || s.phase == PHASE_DRAINING)) begin
+          request.rewalk = 1'b1;
+          rewalk_lookups++;
         end else begin
           fail($sformatf("head lookup of queue %0d that is neither waiting for a take-in nor overtaken (phase %s)",
                          queue, s.phase.name()));
@@ -635,6 +680,16 @@ package occ_tb_pkg;
       if (flight.size() == 0 || flight[0].cycle != now - LINK_LATENCY) return;
       r = flight.pop_front();
       s = r.slot;
+
+      // Let a second walk follow only the pointers that its own responses gave
+      if (r.rewalk) begin
+        bit more = r.head ? r.data[15:0] != 0 : !r.last;
+        if (more && core_up && enabled) begin
+          if (rewalk_next.exists(int'(r.pointer))) rewalk_next[int'(r.pointer)]++;
+          else rewalk_next[int'(r.pointer)] = 1;
+        end
+        return;
+      end
       if (s == null || !core_up) return;
       s.in_flight = 1'b0;
       if (!current(s) || !enabled || !s.walking || !(s.phase == PHASE_LOOKUP || s.phase == PHASE_COUNTING)) begin
@@ -792,6 +847,7 @@ package occ_tb_pkg;
       end else if (!value && enabled) begin
         enabled = 1'b0;
         flight.delete();
+        rewalk_next.delete();
         foreach (slots[i]) begin
           slot_record s = slots[i];
           bit restart;
@@ -815,6 +871,7 @@ package occ_tb_pkg;
       foreach (slots[i]) slots[i] = null;
       by_queue.delete();
       flight.delete();
+      rewalk_next.delete();
       enabled = 1'b0;
       core_up = 1'b0;
       threshold = 0;
@@ -836,6 +893,9 @@ package occ_tb_pkg;
       count_checks++;
       if (count < low || count > high)
         fail($sformatf("%s of key %h in queue %0d: count %0d outside the counted range %0d to %0d",
+                       what, flow, s.queue, count, low, high));
+      else if (!sketch.possible(slot_bits(s), flow, now - WINDOW, now, count))
+        fail($sformatf("%s of key %h in queue %0d: count %0d is no value that the counters held (range %0d to %0d)",
                        what, flow, s.queue, count, low, high));
     endfunction
 
@@ -890,6 +950,7 @@ package occ_tb_pkg;
             end else begin
               if (s.table_count.size() < ENTRIES)
                 fail($sformatf("key %h of queue %0d replaced while the table has a free entry", flow, queue));
+              if (age == 0) fail($sformatf("replaced key %h of queue %0d reported before the replacing probe aged it", flow, queue));
               replaced_slot = s;
               replaced_count = count;
             end
