@@ -1,7 +1,9 @@
 # Tool commands of the back end
 
-# laypnr settings of the back-end stages, beside the session hook
+# laypnr settings of the back-end stages, beside the session hook, and its repair on routed wires, which the
+# top's detailed route runs
 export BACKEND_HOOK := tools/hooks/backend.tcl
+export ROUTE_REPAIR_HOOK := tools/hooks/route_repair.tcl
 
 # run_pnr_as LEVEL STAGE LOG SETTINGS: one stage script of flow/LEVEL with more environment, logged as LOG
 define run_pnr_as
