@@ -109,6 +109,7 @@ module candidate_unit (
   logic [ENTRIES-1:0]                    probe_entries;
   logic                                  probe_free;
   logic [INDEX_W-1:0]                    probe_target;
+  logic [ENTRIES-1:0]                    probe_target_onehot;
   logic [INDEX_W-1:0]                    probe_victim_index;
   logic [QUEUE_W-1:0]                    probe_queue;
   logic [COUNT_W-1:0]                    probe_victim_count;
@@ -145,10 +146,6 @@ module candidate_unit (
   logic                                  last_clock;
   logic [SLOT_W-1:0]                     last_slot;
   logic [ENTRIES-1:0]                    last_entries;
-  logic [ENTRIES-1:0]                    last_update;
-  logic [COUNT_W-1:0]                    last_min;
-  logic [ENTRIES-1:0][COUNT_W-1:0]       last_count;
-  logic [ENTRIES-1:0][AGE_W-1:0]         last_age;
   logic [ENTRIES-1:0][RANK_W-1:0]        last_rank;
   logic [1:0][RANK_W-1:0]                half_rank;
   logic [1:0][INDEX_W-1:0]               half_index;
@@ -210,6 +207,8 @@ module candidate_unit (
 
   // Final reports
   logic [SLOTS-1:0]                      final_pending;
+  logic [SLOTS-1:0]                      final_pending_next;
+  logic                                  final_any;
   logic [QUEUE_W-1:0]                    final_queue [SLOTS];
   logic [SLOTS-1:0]                      final_clock;
   logic [SLOT_W-1:0]                     final_pick;
@@ -280,6 +279,18 @@ module candidate_unit (
       end
     end
     return index;
+  endfunction
+
+  // Compare two ranks by bytes, all at once, which keeps the compare off a long carry chain
+  function automatic logic rank_below(input logic [RANK_W-1:0] rank, input logic [RANK_W-1:0] other,
+                                      input logic or_equal);
+    logic [2:0] below;
+    logic [2:0] equal;
+    for (int part = 0; part < 3; part++) begin
+      below[part] = rank[8 * part +: 8] < other[8 * part +: 8];
+      equal[part] = rank[8 * part +: 8] == other[8 * part +: 8];
+    end
+    return below[2] | (equal[2] & below[1]) | (equal[2] & equal[1] & (below[0] | (or_equal & equal[0])));
   endfunction
 
   // Keep the lowest set bit of an entry mask alone, each bit from the bits below it at once
@@ -385,10 +396,10 @@ module candidate_unit (
   assign head_stall = head_fresh ? count_full : (last_valid & (last_slot == head_slot) & (&last_entries));
   assign refresh_reading = refresh_picking | refresh_ranking;
   assign start_final = ~drop & ~probe_valid & ~count_valid & ~final_active & ~refresh_reading & final_waiting;
-  assign pop = ~drop & ~probe_valid & ~insert_pending & ~final_active & ~refresh_reading & ~(|final_pending)
+  assign pop = ~drop & ~probe_valid & ~insert_pending & ~final_active & ~refresh_reading & ~final_any
                & head_ready & ~head_stall;
   assign start_refresh = ~drop & core_active & ~probe_valid & ~count_valid & ~final_active & ~refresh_reading
-                         & ~refresh_keying & ~(|final_pending) & queue_empty & ~refresh_request_valid & refresh_ready
+                         & ~refresh_keying & ~final_any & queue_empty & ~refresh_request_valid & refresh_ready
                          & (|refresh_eligible);
 
   // Select the addresses from registered state. The probe, final and refresh stages never overlap, so
@@ -521,9 +532,11 @@ module candidate_unit (
     probe_victim_age <= head_bypass ? last_victim_age : victim_age[head_slot];
   end
 
-  // Target the free entry, else the slot's victim
+  // Target the free entry, else the slot's victim: as an index for the write enables, and one-hot, taken
+  // straight from the valid bits, for the written word's selects, which fan out to every key bit
   assign probe_free = ~(&probe_entries);
   assign probe_target = probe_free ? lowest_entry(~probe_entries) : probe_victim_index;
+  assign probe_target_onehot = probe_free ? lowest_entry_onehot(~probe_entries) : probe_select;
 
   // Compare each key RAM's word with the copy of the key that stands beside that RAM and does nothing else
   always_comb begin
@@ -556,10 +569,7 @@ module candidate_unit (
     end
   end
 
-  always_comb begin
-    target_onehot = {ENTRIES{clear_active}};
-    target_onehot[probe_valid ? probe_target : count_target] = 1'b1;
-  end
+  assign target_onehot = {ENTRIES{clear_active}} | (probe_valid ? probe_target_onehot : count_target_onehot);
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -642,26 +652,17 @@ module candidate_unit (
     .gated_clk   (last_clock)
   );
 
+  // Rank the entries as the word is kept: lowest count, then oldest, then lowest index, with invalid entries
+  // last. A replacing probe ages the other entries first, so ranks and the victim's age are one step older
+  // than the word as written. The ranks are registered whole, so that the search starts at a flop.
   always_ff @(posedge last_clock) begin
     last_slot <= count_slot;
     last_entries <= count_entries_next;
-    last_update <= count_update;
-    last_min <= count_min;
-    last_count <= read_count;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      last_age[entry] <= older_twice(read_age[entry]);
-    end
-  end
-
-  // Rank the entries: lowest count, then oldest, then lowest index, with invalid entries last. A
-  // replacing probe ages the other entries first, so ranks and the victim's age are one step older
-  // than the word as written.
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (last_update[entry]) begin
-        last_rank[entry] = {~last_entries[entry], last_min, ~AGE_W'(1)};
+      if (count_update[entry]) begin
+        last_rank[entry] <= {~count_entries_next[entry], count_min, ~AGE_W'(1)};
       end else begin
-        last_rank[entry] = {~last_entries[entry], last_count[entry], ~last_age[entry]};
+        last_rank[entry] <= {~count_entries_next[entry], read_count[entry], ~older_twice(read_age[entry])};
       end
     end
   end
@@ -673,11 +674,7 @@ module candidate_unit (
       logic [3:0][3:0] beats;
       for (int entry = 0; entry < 4; entry++) begin
         for (int other = 0; other < 4; other++) begin
-          if (other < entry) begin
-            beats[entry][other] = last_rank[4 * half + entry] < last_rank[4 * half + other];
-          end else begin
-            beats[entry][other] = last_rank[4 * half + entry] <= last_rank[4 * half + other];
-          end
+          beats[entry][other] = rank_below(last_rank[4 * half + entry], last_rank[4 * half + other], other >= entry);
         end
       end
       half_rank[half] = '0;
@@ -699,7 +696,7 @@ module candidate_unit (
   end
 
   always_comb begin
-    if (search_rank[1] < search_rank[0]) begin
+    if (rank_below(search_rank[1], search_rank[0], 1'b0)) begin
       last_victim = search_index[1];
       {last_victim_count, last_victim_age} = search_rank[1][COUNT_W+AGE_W-1:0];
     end else begin
@@ -794,22 +791,29 @@ module candidate_unit (
     final_waiting <= ~drop & (start_final ? (|rest) : (|final_pending));
   end
 
-  // Clear the slot's valid bits in the first reporting cycle, when nothing else can touch the slot
+  // Clear the slot's valid bits in the first reporting cycle, when nothing else can touch the slot. Whether
+  // any slot is pending is registered beside the mask, so that the pop waits on one flop.
+  always_comb begin
+    final_pending_next = start_final ? (final_pending & ~final_pick_onehot) : final_pending;
+    if (final_valid & core_active) begin
+      final_pending_next[final_slot] = 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n || drop) begin
       final_pending <= '0;
+      final_any <= 1'b0;
       final_active <= 1'b0;
       final_first <= 1'b0;
     end else begin
       final_first <= start_final;
+      final_pending <= final_pending_next;
+      final_any <= |final_pending_next;
       if (start_final) begin
-        final_pending <= final_pending & ~final_pick_onehot;
         final_active <= 1'b1;
       end else if (final_active & ~(|final_entries)) begin
         final_active <= 1'b0;
-      end
-      if (final_valid & core_active) begin
-        final_pending[final_slot] <= 1'b1;
       end
     end
   end

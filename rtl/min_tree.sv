@@ -68,6 +68,7 @@ module min_tree (
   logic                              slow_pass;
   logic                              fast_push;
   logic                              slow_push;
+  logic                              push_load;
 
   // Handoff register
   logic [ROWS-1:0][COUNT_W-1:0]      push_value;
@@ -75,9 +76,22 @@ module min_tree (
   // Latency samples
   logic                              sample_valid;
   logic [STAMP_W-1:0]                sample;
+  logic [STAMP_W-1:0]                sample_stamp;
   logic [ROWS-1:0]                   row_sample_valid;
   logic [ROWS-1:0][STAMP_W-1:0]      row_sample;
   logic [ROWS-1:0][STAMP_W-1:0]      row_latency;
+
+  // Compare two counts by halves, both at once, which keeps the compare off a long carry chain
+  function automatic logic count_below(input logic [COUNT_W-1:0] value, input logic [COUNT_W-1:0] other,
+                                       input logic or_equal);
+    logic high_below;
+    logic high_equal;
+    logic low_below;
+    high_below = value[COUNT_W-1:8] < other[COUNT_W-1:8];
+    high_equal = value[COUNT_W-1:8] == other[COUNT_W-1:8];
+    low_below = or_equal ? (value[7:0] <= other[7:0]) : (value[7:0] < other[7:0]);
+    return high_below | (high_equal & low_below);
+  endfunction
 
   // Take the minimum of four counts, comparing all pairs at once
   function automatic logic [COUNT_W-1:0] minimum(input logic [ROWS-1:0][COUNT_W-1:0] value);
@@ -85,11 +99,7 @@ module min_tree (
     logic [COUNT_W-1:0] result;
     for (int row = 0; row < ROWS; row++) begin
       for (int other = 0; other < ROWS; other++) begin
-        if (other < row) begin
-          below[row][other] = value[row] < value[other];
-        end else begin
-          below[row][other] = value[row] <= value[other];
-        end
+        below[row][other] = count_below(value[row], value[other], other >= row);
       end
     end
     result = '0;
@@ -106,7 +116,7 @@ module min_tree (
     logic result;
     result = 1'b1;
     for (int row = 0; row < ROWS; row++) begin
-      result = result & (value[row] >= limit);
+      result = result & ~count_below(value[row], limit, 1'b0);
     end
     return result;
   endfunction
@@ -121,8 +131,13 @@ module min_tree (
     result_value <= row_result_value;
   end
 
-  // Four results with one id hold the record port for the fast path, even when it can't go
-  assign fast_candidate = (&result_valid) & (result_id[1] == result_id[0]) & (result_id[2] == result_id[0]) & (result_id[3] == result_id[0]);
+  // Four results with one id hold the record port for the fast path, even when it can't go. The ids are
+  // compared ahead of the register, so that the choice of the record and of the pushed values starts at a flop.
+  always_ff @(posedge core_clk) begin
+    fast_candidate <= (&row_result_valid) & ~flush & (row_result_id[1] == row_result_id[0])
+                      & (row_result_id[2] == row_result_id[0]) & (row_result_id[3] == row_result_id[0]);
+  end
+
   assign fast_push = fast_ready & ~queue_full & ~flush;
   assign slow_push = slow_valid & done[slow_id] & ~fast_candidate & ~queue_full & ~flush;
   assign fast_take = fast_push;
@@ -131,9 +146,13 @@ module min_tree (
   assign queue_take = fast_push | slow_push;
 
   // Register the taken probe with its four values, because the candidate queue is far from the tree.
-  // The queue counts the probe from the take, so that nothing else sees the extra cycle.
+  // The queue counts the probe from the take, so that nothing else sees the extra cycle. The queue reads
+  // these registers only in the cycle after a take, so they load whenever a take may come, which keeps the
+  // record lookup and the queue's state off their enable.
+  assign push_load = fast_candidate | slow_valid;
+
   always_ff @(posedge core_clk) begin
-    if (queue_take) begin
+    if (push_load) begin
       push_slot <= read_slot;
       push_key <= read_key;
       push_value <= fast_candidate ? result_value : slow_value;
@@ -190,11 +209,14 @@ module min_tree (
     end
   end
 
-  // Keep each row's launch cycle and subtract it a cycle later
+  // Keep the record's stamp and each row's launch cycle, and subtract them a cycle later, when the cycle
+  // count has moved on by one
   always_ff @(posedge core_clk) begin
-    sample <= cycle + STAMP_W'(1) - read_stamp;
+    sample_stamp <= read_stamp;
     row_sample <= row_launch;
   end
+
+  assign sample = cycle - sample_stamp;
 
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin

@@ -68,6 +68,7 @@ module occupancy_sampler (
   logic [COUNT_W-1:0]                  threshold;
   logic                                clearing;
   logic                                ready;
+  logic                                ready_for_ring;
   logic                                core_active;
   logic                                accepting;
   logic                                restart_all;
@@ -290,6 +291,7 @@ module occupancy_sampler (
     .table_clear_start (table_clear_start),
     .clearing          (clearing),
     .ready             (ready),
+    .ready_for_ring    (ready_for_ring),
     .core_active       (core_active),
     .accepting         (accepting),
     .restart_all       (restart_all)
@@ -326,7 +328,7 @@ module occupancy_sampler (
   sync_2ff u_ready_sync (
     .clk     (ring_clk),
     .reset_n (ring_reset_n),
-    .d       (ready),
+    .d       (ready_for_ring),
     .q       (core_ready_ring)
   );
 

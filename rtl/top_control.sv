@@ -15,6 +15,7 @@ module top_control (
   // State
   output logic          clearing,
   output logic          ready,
+  output logic          ready_for_ring,
   output logic          core_active,
   output logic          accepting,
   output logic          restart_all
@@ -78,5 +79,15 @@ module top_control (
 
   assign ready = ~clearing & (&rows_ready);
   assign core_active = ready & sampling_enable & enable_seen;
+
+  // Register the ready flag for the ring domain, so that its synchroniser takes one flop and no logic that
+  // can glitch
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      ready_for_ring <= 1'b0;
+    end else begin
+      ready_for_ring <= ready;
+    end
+  end
 
 endmodule
