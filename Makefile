@@ -134,6 +134,8 @@ pdn-occupancy_sampler:
 place-occupancy_sampler:
 	@grep -h "^place: \|^worst slack\|^tns\|GRT-904" $(BUILD)/occupancy_sampler/logs/place.log
 
+include $(FLOW)/occupancy_sampler/stages.mk
+
 .PHONY: check-floorplan-occupancy_sampler test-check-top-floorplan
 check-floorplan-occupancy_sampler: $(BUILD)/occupancy_sampler/4_place.odb
 	$(PYTHON) scripts/check_top_floorplan.py --def $(BUILD)/occupancy_sampler/4_place.def \

@@ -19,7 +19,31 @@ proc detach_macro_clocks {master pins} {
     return $detached
 }
 
-# Find the leaf buffers of the trees, which drive the clock pins of registers and clock gates
+# Tell whether a tree buffer hangs behind a clock gate, by walking its inputs up to the clock port
+proc behind_gate {inst} {
+    while {1} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            return 0
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {![regexp {^(BUF|CKBUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set inst $driver
+    }
+}
+
+# Find the leaf buffers of the trees that no clock gate feeds, which drive the clock pins of registers and clock
+# gates
 proc leaf_buffers {} {
     set leaves {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -32,7 +56,9 @@ proc leaf_buffers {} {
         }
         foreach load [[$output getNet] getITerms] {
             if {[[$load getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF|ICG)} [[[$load getInst] getMaster] getName]]} {
-                lappend leaves $inst
+                if {![behind_gate $inst]} {
+                    lappend leaves $inst
+                }
                 break
             }
         }
@@ -118,3 +144,4 @@ proc clock_of_net {net} {
     }
     error "clock: net [$net getName] is not driven by a clock port"
 }
+

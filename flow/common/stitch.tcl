@@ -121,3 +121,62 @@ proc write_chain {file name scan_in scan_out insts} {
     }
     return $length
 }
+
+# Find the registers that take data from another clock, the first stages of the synchronisers, as a dict of
+# instance name to launching clock
+proc synchroniser_first_stages {clock_pairs} {
+    set receivers [dict create]
+    foreach {from to} $clock_pairs {
+        foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 100000 \
+                          -endpoint_path_count 1] {
+            dict set receivers [get_name [[get_property $path endpoint] instance]] $from
+        }
+    }
+    return $receivers
+}
+
+# Move the last flop of a chain that is no synchroniser's first stage to the end, so that no first stage drives
+# the scan output port in every mode
+proc end_off_first_stages {order receivers} {
+    set last [expr {[llength $order] - 1}]
+    set at $last
+    while {$at > 0 && [dict exists $receivers [[lindex $order $at] getName]]} {
+        incr at -1
+    }
+    if {$at == $last} {
+        return $order
+    }
+    set moved [lindex $order $at]
+    return [concat [lreplace $order $at $at] [list $moved]]
+}
+
+# Pass a block's own scan output to a scan output port: the port's buffer, left on a tie cell by synthesis,
+# takes the block's pin instead
+proc pass_chain {scan_out inst_name pin_name} {
+    set block [ord::get_db_block]
+    set out_net [[$block findBTerm $scan_out] getNet]
+    set out_driver NULL
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set out_driver [$iterm getInst]
+        }
+    }
+    if {$out_driver eq "NULL" || ![regexp {^BUF} [[$out_driver getMaster] getName]]} {
+        error "stitch: $scan_out is not driven by a buffer"
+    }
+    set source [[$block findInst $inst_name] findITerm $pin_name]
+    set source_net [$source getNet]
+    if {$source_net eq "NULL"} {
+        set source_net [odb::dbNet_create $block "${inst_name}_${pin_name}_scan"]
+        $source connect $source_net
+    }
+    set out_input [$out_driver findITerm A]
+    set tie_net [$out_input getNet]
+    $out_input disconnect
+    $out_input connect $source_net
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+    }
+}

@@ -163,8 +163,9 @@ clear_rows [list [expr {$spine_x1 - $halo_x}] $core_y0 $core_x1 $core_y1]
 set cleared [clear_rows $keep_out]
 puts "floorplan: $cleared rows cut at the sensor's keep-out"
 
-# Block routing below M7 over the sensor and its halo. On the pin layer the sensor's own obstruction covers it,
-# and the halo north of the pin row stays open, so that the sensor's nets can come down to their pins there.
+# Block routing below M7 over the sensor and its halo. Over the sensor its own obstructions cover M1 to M6. On
+# the pin layer and the one above, the halo north of the pin row stays open, with a margin either side, so that
+# the sensor's nets come down to their pins there and their vias to M6 land clear of the blockage.
 set pin_xs {}
 set sensor_master_object [[ord::get_db] findMaster $sensor_master]
 foreach mterm [$sensor_master_object getMTerms] {
@@ -176,14 +177,14 @@ foreach mterm [$sensor_master_object getMTerms] {
         }
     }
 }
-set window_x0 [expr {[tcl::mathfunc::min {*}$pin_xs] - $m5_pitch}]
-set window_x1 [expr {[tcl::mathfunc::max {*}$pin_xs] + $m5_pitch}]
+set window_x0 [expr {[tcl::mathfunc::min {*}$pin_xs] - $sensor_window_margin}]
+set window_x1 [expr {[tcl::mathfunc::max {*}$pin_xs] + $sensor_window_margin}]
 lassign $keep_out keep_x0 keep_y0 keep_x1 keep_y1
 set sensor_top [expr {$sensor_y + $sensor_height}]
+set sensor_x1 [expr {$sensor_x + $sensor_width}]
 foreach layer_name $sensor_blocked_layers {
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    if {$layer_name eq $sensor_pin_layer} {
-        set sensor_x1 [expr {$sensor_x + $sensor_width}]
+    if {$layer_name in $sensor_window_layers} {
         set boxes [list [list $keep_x0 $keep_y0 $keep_x1 $sensor_y] \
             [list $keep_x0 $sensor_y $sensor_x $keep_y1] [list $sensor_x1 $sensor_y $keep_x1 $keep_y1] \
             [list $sensor_x $sensor_top $window_x0 $keep_y1] [list $window_x1 $sensor_top $sensor_x1 $keep_y1]]
@@ -195,7 +196,7 @@ foreach layer_name $sensor_blocked_layers {
     }
 }
 puts [format "floorplan: routing blocked on %s over the keep-out, %s open from %.3f to %.3f um above the pins" \
-    $sensor_blocked_layers $sensor_pin_layer $window_x0 $window_x1]
+    $sensor_blocked_layers $sensor_window_layers $window_x0 $window_x1]
 
 # Cut the rows around the SRAMs with halos, and place the taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

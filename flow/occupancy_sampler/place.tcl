@@ -67,8 +67,17 @@ guide_cells report_fifo $insts [list $fifo_x0 $core_y0 $fifo_x1 [expr {$core_y0 
 # Place for timing
 global_placement -timing_driven -density $place_density
 
-# Legalize, because buffers that the timing-driven passes add late can stand over the sensor and its halo
+# Repair slew, load and fan-out on the placed wires, then setup under ideal clocks, so that what stays late
+# after this is the logic's own
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# Legalize, because buffers that the timing-driven passes and the repairs add can stand over the sensor and its
+# halo
 detailed_placement
+check_placement
+connect_supplies
 
 # Report timing and limits on estimated wires
 estimate_parasitics -placement

@@ -35,6 +35,8 @@ set supply_step_tolerance 0.3
 set sensor_halo 4.0
 set sensor_blocked_layers {M1 M2 M3 M4 M5 M6}
 set sensor_pin_layer M5
+set sensor_window_layers {M5 M6}
+set sensor_window_margin 0.384
 
 # Floorplan: candidate SRAMs north of the sensor, the key pair facing across a logic channel, counts below the
 # east key SRAM
@@ -78,8 +80,8 @@ set ram_strap_pitch 2.7
 set ram_strap_offset 1.0
 set grid_halo 0.27
 set m8_width 1.6
-set m9_width 1.6
-set m9_pitch 21.6
+set m9_width 2.0
+set m9_pitch 10.8
 set m9_offset 4.0
 set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
@@ -106,3 +108,20 @@ set launch_registers {u_spine.u_probe_select.bcast_*}
 set report_fifo {u_spine.u_report_fifo.*}
 set report_pins {rpt_*}
 set guide_density 0.5
+
+# Scan: one chain a clock at the top's own flops, then two for each partition
+set chain_clocks {core_clk 0 ring_clk 1}
+set scan_band 2.7
+set scan_strip 10.8
+
+# Clock trees: SRAM pins hang at the level of their registers
+set ram_clock_levels 1
+
+# Repair: hold margin at both corners, in ps
+set hold_margin 5
+
+# Global route: room kept on the lower layers for pin access, and the SLVT share aimed at after repair, with
+# the setup slack in ps that a cell keeps to be swapped back to LVT
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set slvt_share_aim 0.30
+set slvt_swap_margin 40

@@ -1,0 +1,65 @@
+# Occupancy sampler back end
+
+TOP := $(BUILD)/occupancy_sampler
+
+# Macro views at each corner: the SRAMs' single view, the sensor's and the partition's own
+corner_macro_libs = $(LIB_DIR)/fakeram7_64x256.lib views/pvt_sensor_$(1).lib $(PARTITION_VIEWS)/sketch_row_$(2).lib
+TOP_CORNER_SETTINGS = SLOW_MACRO_LIBS="$(call corner_macro_libs,ss,slow)" \
+    TYPICAL_MACRO_LIBS="$(call corner_macro_libs,tt,typical)" FAST_MACRO_LIBS="$(call corner_macro_libs,ff,fast)"
+TOP_VIEW_FILES = $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/sketch_row_$(corner).lib)
+
+TOP_SCRIPTS = $(BACKEND_HOOK) $(ROUTE_REPAIR_HOOK) $(FLOW)/occupancy_sampler/session.tcl $(FLOW)/common/stitch.tcl \
+    $(FLOW)/common/clock.tcl $(call LAYOUT_SCRIPTS,occupancy_sampler) $(TOP_VIEW_FILES)
+
+# top_stage STAGE INPUT OUTPUT: flow/occupancy_sampler/STAGE.tcl from INPUT's database to OUTPUT's
+define top_stage
+$(TOP)/$(1).sha: $(2) FORCE
+	@$$(STAMP) $$@ $(2) $$(FLOW)/occupancy_sampler/$(1).tcl $$(TOP_SCRIPTS) \
+	    --word "$$(call LAYOUT_WORDS,occupancy_sampler) $$(CORNER_WORDS) $$(TOP_VIEW_FILES)"
+
+$(TOP)/$(3).odb: $(TOP)/$(1).sha
+	$$(call run_pnr_as,occupancy_sampler,$(1),$(1),$$(TOP_CORNER_SETTINGS))
+
+.PHONY: $(1)-occupancy_sampler
+$(1)-occupancy_sampler: $(TOP)/$(3).odb
+	@grep -h "^$(1):\|^worst slack\|^tns\|^Design area" $(TOP)/logs/$(1).log
+endef
+
+$(eval $(call top_stage,scan,$(TOP)/4_place.odb,4_1_scan))
+$(eval $(call top_stage,cts,$(TOP)/4_1_scan.odb,5_1_cts))
+$(eval $(call top_stage,repair,$(TOP)/5_1_cts.odb,5_2_repair))
+$(eval $(call top_stage,global_route,$(TOP)/5_2_repair.odb,6_1_grt))
+$(eval $(call top_stage,detailed_route,$(TOP)/6_1_grt.odb,6_2_route))
+$(eval $(call top_stage,fill,$(TOP)/6_2_route.odb,6_3_fill))
+$(eval $(call top_stage,final,$(TOP)/6_3_fill.odb,6_final))
+
+# GDS: the final DEF with the kit's cells and the routed partition's own layout, merged by KLayout. The SRAMs
+# and the sensor, a black box, have no layout and stay empty cells.
+PARTITION_GDS := $(ROW)/6_final.gds
+TOP_GDS_ALLOW_EMPTY := $(GDS_ALLOW_EMPTY)|pvt_sensor
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(FLOW)/occupancy_sampler/gds.py $(PARTITION_GDS)
+	@echo "gds: occupancy_sampler, log in $(TOP)/logs/gds.log"
+	@klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(occupancy_sampler_MACRO_LEFS) $(occupancy_sampler_LAYOUT_LEFS)" \
+	    -rd def_file=$(TOP)/6_final.def -rd gds="$(CELL_GDS)" -rd blocks="$(PARTITION_GDS)" -rd allow_empty='$(TOP_GDS_ALLOW_EMPTY)' \
+	    -rd out=$@ -r $(FLOW)/occupancy_sampler/gds.py > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; exit 1; }
+	@grep "^gds:" $(TOP)/logs/gds.log
+
+.PHONY: gds-occupancy_sampler
+gds-occupancy_sampler: $(TOP)/6_final.gds
+
+# Picture of the routed top
+.PHONY: image-routed-occupancy_sampler
+image-routed-occupancy_sampler: $(TOP)/route.png
+
+$(TOP)/route.png: $(TOP)/6_final.odb
+	@export ADDITIONAL_LEFS="$(occupancy_sampler_MACRO_LEFS) $(occupancy_sampler_LAYOUT_LEFS)" \
+	    IMAGE_DEF=$(TOP)/6_final.def IMAGE_FILE=$@ CONGESTION_FILE= IMAGE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen; \
+	timeout 600 openroad -gui -no_init $(FLOW)/common/image.tcl > $(TOP)/logs/image_route.log 2>&1 < /dev/null
+	@echo "picture: $@"
+
+# Scan chains of the final layout against the order that the stitching wrote
+.PHONY: check-scan-occupancy_sampler
+check-scan-occupancy_sampler: $(TOP)/6_final.odb
+	$(PYTHON) scripts/check_scan_chains.py --def $(TOP)/6_final.def --chains $(TOP)/reports/scan_chains.txt
