@@ -166,19 +166,20 @@ early-occupancy_sampler: $(BUILD)/occupancy_sampler/synth/occupancy_sampler.v vi
 
 # Function checks of a level: the design description, the bench and the mutants
 SIGNOFF_CORES := 4
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: function-%
 function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.function
 
-# Continuous integration: function checks of both levels, the partition through global placement with its
-# checks and equivalence, and the early constraint checks of both levels
+# Continuous integration: function checks of both levels, the partition through routing with its checks and
+# equivalence, its scan shift simulation, flat timing and interface skew, and the early constraint checks of both
+# levels
 .PHONY: ci
 ci: function-occupancy_sampler function-sketch_row place-sketch_row check-floorplan-sketch_row \
     test-check-floorplan equiv-sketch_row equiv-sketch_row-bad xcheck-sketch_row xcheck-occupancy_sampler xcheck-bad check-scan-sketch_row test-check-scan \
     check-clock-slew-sketch_row test-check-clock-slew early-sketch_row \
-    early-occupancy_sampler
+    early-occupancy_sampler scan-shift-sketch_row test-scan-shift flat-sketch_row test-flat skew-sketch_row test-skew
 
 .PHONY: clean-%
 clean-%:
