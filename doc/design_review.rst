@@ -156,12 +156,12 @@ the specification.
      - With busy enqueue and dequeue lanes, a heavy standing flow whose walk
        updates are not sampled never gets an entry.
      - moderate
-     - Open. The planned change (walk occupied slots again in spare link
-       cycles without adding, and probe each key with priority) is stated in
-       the specification and not built.
-     - ``standing_flow`` (known miss)
-     - open, listed as a known weakness. While the run fails, mutants are not
-       measured.
+     - The probe pass revisits counting slots in spare link cycles, reads
+       their live descriptors again without adding, and sends each key as a
+       zero-length probe ahead of sampled probes.
+     - ``standing_flow``
+     - fixed, run passes. The pass does not reach queues dequeued more often
+       than about once in 7 cycles, which is listed as a known weakness.
    * - R5
      - A set flag for a draining queue has no defined outcome, so the queue
        can end up unmonitored or lose other flows' cells.
@@ -205,8 +205,7 @@ the specification.
      - open, listed as a known weakness
 
 The queue model runs and reproduces the loss table of the specification. Every
-testbench run named above passes in the sign-off command's bench check but
-``standing_flow``, which fails by design on R4, and the two Murphi models run with
+testbench run named above passes in the sign-off command's bench check, and the two Murphi models run with
 no error and fail when any checked rule is turned off. The checks of D10 to D12 belong to the top's layout. The top's
 floorplan check now exists, and the routing, grid and IR checks have not been
 run.

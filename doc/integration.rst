@@ -105,13 +105,12 @@ The block has ten scan chains, with ``scan_in[9:0]`` and ``scan_out[9:0]`` on
 the north edge. Chain 0 is the top's core domain, chain 1 the top's ring
 domain, and chains 2k + 2 and 2k + 3 the core and ring domains of row k
 (``u_row0`` to ``u_row3``). ``scan_en`` and ``test_mode`` are both 1 in shift,
-and the clock gates are open whenever either is 1. Chain lengths are known
-once the chains are stitched. Until then ``scan_out`` is tied low. Each row
-puts 8,438 flops on its chains. The flops that keep an asynchronous reset
-have no scan twin in the cell library and stay off the chains: the reset
-synchronisers, the ring nodes and targets (110 flops in each row), and at the
-top the request register behind ``lnk_req_valid`` and ``rpt_valid``
-(specification, sections Modes and Reset style).
+and the clock gates are open whenever either is 1. Each row puts 8,436 flops
+on its core chain and 104 on its ring chain, and the top 11,034 on chain 0 and
+118 on chain 1. The flops that keep an asynchronous reset have no scan twin in
+the cell library and stay off the chains: the reset synchronisers (8 in each
+row), and at the top the request register behind ``lnk_req_valid`` and
+``rpt_valid`` (specification, sections Modes and Reset style).
 
 
 Register ring
@@ -130,20 +129,14 @@ from the chip's ring controller, in any order among the 16, and its
 Open items
 ==========
 
-* Standing flows missed by sampling (design review case R4) are not yet
-  handled. The rule for the planned change is in the specification.
 * Walks of short queues are slower than one descriptor in two cycles
   (specification, section Walker and link port).
-* The re-lookup of an overtaken walk does not help a queue dequeued more
-  often than about once in 7 cycles, so the packets of a fast-draining
-  standing queue go uncounted (specification, section Walk).
-* Mutants are not measured, because the mutant runs need every testbench run
-  to pass and ``standing_flow`` fails by design on the miss above.
-* Full scan. The flops that keep an asynchronous reset stay off the chains.
-* The top's placement checks beyond its floorplan check, the power grid and
-  IR checks, and LVS of ``VDDA`` and ``VSSA`` have not been run.
+* The re-lookup of an overtaken walk and the probe pass do not reach a queue
+  dequeued more often than about once in 7 cycles (specification, sections
+  Walk and Probe pass for standing flows).
+* The mutant bars are not met at either level (see the README).
+* The partitions' port budgets have not been rebudgeted from flat timing.
 * The SRAM views are typical only, so memory timing and power are estimates.
-* The scan chains are not yet stitched.
 * One ring can address only the first 8 nodes, fewer than two instances.
 
 The other known weaknesses of the block are listed in the specification

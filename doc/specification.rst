@@ -237,16 +237,20 @@ reset must act as the reset asserts, and not at the next clock edge, keep an
 asynchronous reset:
 
 * the reset synchronisers,
-* the ring nodes and ring targets, so that the handshake drops requests from
-  the moment either reset is asserted,
 * the request register that drives ``lnk_req_valid``
   (``u_walker.send_valid_q``), so that no request leaves at an edge inside
   reset,
 * ``rpt_valid``, so that it falls as the reset asserts.
 
-In each row these are 110 flops (8 in the reset synchronisers, 71 in the ring
-node and 31 in the ring target). The report fields other than ``rpt_kind``
-have no reset, because ``rpt_valid`` qualifies them.
+The ring nodes and ring targets take synchronous resets. Because such a reset
+acts one ring edge after it asserts, ``ring_out_valid`` is gated by the
+synchronised ring reset, the frame and request registers hold while their
+reset is asserted, and the target's valid and dropping terms are gated by the
+core reset. Every edge then behaves as with an asynchronous reset, and the
+handshake still drops requests from the moment either reset is asserted. In
+each row only the 8 flops of the reset synchronisers keep an asynchronous
+reset. The report fields other than ``rpt_kind`` have no reset, because
+``rpt_valid`` qualifies them.
 
 Minimum length
 --------------
@@ -274,12 +278,16 @@ reset ports. The block has ten scan chains (see the interface description,
 section North edge). Scan outputs are tied low in the RTL until the chains are
 stitched.
 
-In each ``sketch_row`` the layout flow swaps 8,438 flops for their scan twins.
-The other 110 flops keep an asynchronous reset (see `Reset style`_) and have
-no scan twin in the cell library, so they stay off the chains. At the top the
-reset synchronisers, the ring node and target, ``send_valid_q`` and
-``rpt_valid`` stay off the chains for the same reason. The top's chains are
-not stitched yet.
+In each ``sketch_row`` the layout flow swaps 8,540 flops for their scan twins,
+8,436 on the core chain and 104 on the ring chain. The 8 flops of the reset
+synchronisers keep an asynchronous reset (see `Reset style`_) and have no scan
+twin in the cell library, so they stay off the chains. At the top, 11,034
+flops form the core chain and 118 the ring chain, and 12 stay off them (the
+reset synchronisers, ``send_valid_q`` and ``rpt_valid``). The chains are
+stitched by location after the first placement, and no chain ends on the first
+stage of a synchroniser. Synthesis ties the test pin of each clock gate that it
+adds low, so the layout flow moves that pin to ``scan_en``, and every clock
+gate is then open in shift.
 
 
 Data path
@@ -841,8 +849,9 @@ The block as built has these known weaknesses.
   `Probe results`_).
 * The re-lookup of an overtaken walk does not help a queue dequeued more
   often than about once in 7 cycles (see `Walk`_).
-* The flops that keep an asynchronous reset are not on the scan chains (see
-  `Modes`_), and the chains are not stitched.
+* The flops that keep an asynchronous reset (the reset synchronisers,
+  ``send_valid_q`` and ``rpt_valid``) are not on the scan chains (see
+  `Modes`_).
 
 Register ring
 -------------
