@@ -52,7 +52,7 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch /
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_cut_pitch
 
 # Join the partitions' M6 block pins to the M9 straps by the same via stacks, and carry the M8 straps over
@@ -69,7 +69,7 @@ foreach orients {{R0 MY} {MX R180}} {
     define_pdn_grid -name $name -voltage_domains CORE -macro -cells $partition_master -orient $orients
     add_pdn_stripe -grid $name -layer M8 -width $m8_width -spacing [expr {$strap_pitch - $m8_width}] \
         -pitch [expr {2 * $strap_pitch}] -offset $offset -nets {VDD VSS}
-    add_pdn_connect -grid $name -layers {M6 M9} -cut_pitch $stack_cut_pitch
+    add_pdn_connect -grid $name -layers {M6 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
     add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch $m8_cut_pitch
 }
 

@@ -88,6 +88,10 @@ set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # Power grid: via pitches that keep the cuts at the deck's spacing. The V6 cuts under a 0.288 um M6 strap are
 # bars 0.288 um long, which pdngen would set 34 nm apart where the deck asks for 45.
 set stack_cut_pitch {0.34 0.114}
+
+# Power grid: at most two via columns from M6 to M9, so that the M7 and M8 landings under a 2.0 um M9 strap
+# stay within the deck's 0.64 um width on M7
+set stack_columns 2
 set m8_cut_pitch 0.114
 
 # Power grid: the sensor's VDDA and VSSA straps

@@ -38,10 +38,12 @@ $(eval $(call top_stage,final,$(TOP)/6_3_fill.odb,6_final))
 PARTITION_GDS := $(ROW)/6_final.gds
 TOP_GDS_ALLOW_EMPTY := $(GDS_ALLOW_EMPTY)|pvt_sensor
 
+# Give KLayout absolute LEF paths, because it reads relative ones from the DEF's folder and, where none is found
+# there, places mirrored blocks by an empty abstract with only a warning
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(FLOW)/occupancy_sampler/gds.py $(PARTITION_GDS)
 	@echo "gds: occupancy_sampler, log in $(TOP)/logs/gds.log"
 	@klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(occupancy_sampler_MACRO_LEFS) $(occupancy_sampler_LAYOUT_LEFS)" \
+	    -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(occupancy_sampler_MACRO_LEFS) $(occupancy_sampler_LAYOUT_LEFS))" \
 	    -rd def_file=$(TOP)/6_final.def -rd gds="$(CELL_GDS)" -rd blocks="$(PARTITION_GDS)" -rd allow_empty='$(TOP_GDS_ALLOW_EMPTY)' \
 	    -rd out=$@ -r $(FLOW)/occupancy_sampler/gds.py > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; exit 1; }
 	@grep "^gds:" $(TOP)/logs/gds.log
