@@ -637,11 +637,21 @@ module occ_tb;
   // In the directed runs key bit 0 moves a key to another counter of the same word in every row.
   typedef enum int {SEEDS_WIDE, SEEDS_SMALL, SEEDS_ONE_BANK, SEEDS_SHARED_BANK} seed_mode_t;
 
+  // The directed runs share each counter of the other rows among several keys, while this row keeps
+  // every key on its own counter. The minimum is then this row's count, so a wrong update in one row
+  // shows in the reports.
+  int exact_row = 0;
+
+  // In the overflow run, rows that share counters also lose fewer updates, so the loss counts are
+  // compared only with every row spread
+  bit lump_bank_rows = 1'b1;
+
   // Choose seeds per row; returns the seed indices to program
   function automatic void choose_seeds(seed_mode_t mode, ref int bits [$]);
     bits.delete();
     for (int r = 0; r < ROWS; r++) begin
       int order [9];
+      int word_bits [$];
       foreach (order[i]) order[i] = i;
       for (int i = 8; i > 0; i--) begin
         int j = rng.range(0, i);
@@ -649,6 +659,7 @@ module occ_tb;
         order[i] = order[j];
         order[j] = t;
       end
+      foreach (order[i]) if (order[i] < 7) word_bits.push_back(order[i]);
       for (int i = 0; i < SEED_BITS; i++) begin
         bit [15:0] value = 16'(rng.next());
         case (mode)
@@ -656,11 +667,18 @@ module occ_tb;
           SEEDS_SMALL: begin
             if (i >= 6) value = '0;
             if (i == 0) value = {14'h0, 2'(rng.range(1, 3))};
+            // One word bit for each key bit keeps the keys apart in the exact row, and the bank bits stay random
+            if (r == exact_row && i >= 1 && i < 6) value = {value[15:9], 7'(1 << word_bits[i - 1]), 2'b00};
+            if (r != exact_row && i >= 1 && i < 4) value = '0;
           end
-          SEEDS_ONE_BANK: value = i < 9 ? 16'(1 << order[i]) : i < 12 ? 16'(1 << (i + 4)) : 16'h0000;
+          SEEDS_ONE_BANK: begin
+            value = i < 9 ? 16'(1 << order[i]) : i < 12 ? 16'(1 << (i + 4)) : 16'h0000;
+            if (lump_bank_rows && r != exact_row && i >= 2 && i < 6) value = '0;
+          end
           default: begin
             if (i >= 8) value = '0;
             if (i < 7) value[15:9] = '0;
+            if (r != exact_row && i >= 1 && i < 7) value = '0;
           end
         endcase
         model.sketch.set_seed(r, i, value);
@@ -761,6 +779,7 @@ module occ_tb;
     assert_core_reset();
     assert_ring_reset();
     repeat (2) @(ring.tick);
+    $asserton(0, dut);
     core_judged = 1'b1;
     ring.judged = 1'b1;
     repeat (2) @(ring.tick);
@@ -1221,9 +1240,39 @@ module occ_tb;
     wait_walks(1000);
     measure(second, walked, 60000);
 
+    $display("occ_tb: one_flow: dequeues under a key that was never added");
+    clamp_at_zero();
+
     $display("occ_tb: one_flow: a flow beyond the counter limit");
     saturate_flow();
     check_no_loss();
+  endtask
+
+  // Counters stop at 0 when a dequeue presents another key than its enqueue. Only the exact row keeps
+  // the key on its own counter, so its clamp sets the minimum that the next insert carries.
+  task automatic clamp_at_zero();
+    int queue;
+    bit [63:0] flow;
+    bit [63:0] ghost;
+    queue = new_queue();
+    flow = new_flow();
+    ghost = new_flow();
+    set_flag(queue);
+    wait_counting(queue, 400);
+    wait_walks(200);
+
+    // Space the packets out, so that every update clamps on its own
+    for (int i = 0; i < 4; i++) push_enq(queue, flow, rng.range(20, 60), cycle + 1 + 8 * i);
+    wait_events_sent();
+    wait_cycles(10);
+    model.sketch.floor = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      model.presented[queue].push_back(ghost);
+      push_deq(queue, cycle + 1 + 8 * i);
+    end
+    wait_events_sent();
+    measure(queue, ghost, 60000);
+    model.sketch.floor = 1'b0;
   endtask
 
   // Counters stop at 65,535, and the insert carries the clamped minimum
@@ -1255,7 +1304,7 @@ module occ_tb;
   //--------------------------------------------------------------------------
   // overflow: every update in one bank of every row
 
-  // Key bits 11 to 9 pick the bank and bits 8 to 0 the counter, the same in every row
+  // Key bits 11 to 9 pick the bank in every row and bits 8 to 0 the counter
   function automatic bit [63:0] bank_key(int bank, int index);
     return 64'((bank << 9) | index);
   endfunction
@@ -1297,6 +1346,7 @@ module occ_tb;
 
   task automatic run_overflow();
     int queue;
+    int bits [$];
     longint lost [ROWS];
     longint top_lost;
     int probes_lost;
@@ -1313,6 +1363,15 @@ module occ_tb;
     set_flag(queue);
     wait_counting(queue, 400);
     every_bank(queue);
+
+    // Spread every row again, the same in each, for the loss counts
+    set_enable(1'b0);
+    lump_bank_rows = 1'b0;
+    choose_seeds(SEEDS_ONE_BANK, bits);
+    program_seeds(bits);
+    set_enable(1'b1);
+    wait_counting(queue, 1000);
+    wait_walks(2000);
 
     // One lane a cycle fills nothing, then two lanes a cycle to distinct counters of bank 0
     $display("occ_tb: overflow: two updates a cycle into bank 0 of every row");
@@ -1624,9 +1683,23 @@ module occ_tb;
     random_traffic(8, 60);
     wait_cycles(150);
     wait_quiet(20);
+    exact_row = 3;
     choose_seeds(SEEDS_SMALL, bits);
     program_seeds(bits);
     check_seed_reads();
+
+    // A seed whose address has bit 4 set must not land on the seed without it
+    $display("occ_tb: seed_change: seeds 4 and 20 of every row");
+    for (int r = 0; r < ROWS; r++) model.sketch.set_seed(r, 20, 16'(rng.next()) | 16'h0001);
+    program_seeds('{20});
+    ring.read_batch('{1, 2, 3, 4, 1, 2, 3, 4}, '{ROW_SEED + 12'd4, ROW_SEED + 12'd4, ROW_SEED + 12'd4, ROW_SEED + 12'd4,
+                                                ROW_SEED + 12'd20, ROW_SEED + 12'd20, ROW_SEED + 12'd20, ROW_SEED + 12'd20});
+    for (int r = 0; r < ROWS; r++) begin
+      if (ring.batch_value[r] != model.sketch.seed[r][4])
+        fail($sformatf("SEED[4] of row %0d reads %h, programmed %h", r, ring.batch_value[r], model.sketch.seed[r][4]));
+      if (ring.batch_value[r + 4] != model.sketch.seed[r][20])
+        fail($sformatf("SEED[20] of row %0d reads %h, programmed %h", r, ring.batch_value[r + 4], model.sketch.seed[r][20]));
+    end
 
     $display("occ_tb: seed_change: sampling on, every slot taken in again");
     set_enable(1'b1);
@@ -1648,6 +1721,7 @@ module occ_tb;
 
   task automatic run_contention();
     int queue;
+    int bits [$];
     bit [63:0] flows [16];
     int latency;
     int difference;
@@ -1678,6 +1752,27 @@ module occ_tb;
     measure(queue, flows[0], 3000);
     check_no_loss();
     check_latency(latency, difference);
+
+    // Repeat the bursts with row 1 as the exact row
+    $display("occ_tb: contention: bursts again with row 1 alone exact");
+    set_enable(1'b0);
+    exact_row = 1;
+    choose_seeds(SEEDS_SHARED_BANK, bits);
+    program_seeds(bits);
+    set_enable(1'b1);
+    wait_counting(queue, 1000);
+    wait_walks(2000);
+    for (int burst = 0; burst < 15; burst++) begin
+      for (int i = 0; i < 10; i++) begin
+        push_enq(queue, flows[rng.range(0, 15)], rng.range(50, 400), cycle + 1 + i);
+        push_deq(queue, cycle + 1 + i);
+      end
+      wait_events_sent();
+      wait_cycles(14);
+    end
+    wait_quiet(60);
+    measure(queue, flows[1], 3000);
+    check_no_loss();
   endtask
 
   //--------------------------------------------------------------------------
@@ -2463,6 +2558,10 @@ module occ_tb;
 
   //--------------------------------------------------------------------------
   // Run selection
+
+  // Keep the design's own assertions off until the first reset has acted, because a run may start the block
+  // from any state
+  initial $assertoff(0, dut);
 
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";

@@ -157,10 +157,12 @@ package occ_tb_pkg;
     bit [63:0] places [bit [68:0]];
     bit over_limit;
     bit saturate;
+    bit floor;
 
     function new();
       over_limit = 1'b0;
       saturate = 1'b0;
+      floor = 1'b0;
       for (int r = 0; r < ROWS; r++) begin
         for (int i = 0; i < SEED_BITS; i++) seed[r][i] = '0;
         for (int c = 0; c < ROW_COUNTERS; c++) value[r][c] = 0;
@@ -222,7 +224,7 @@ package occ_tb_pkg;
         int c = int'(p[16*r +: 16]);
         value[r][c] += delta;
         if (value[r][c] < 0) begin
-          fail($sformatf("testbench counter of row %0d fell below zero", r));
+          if (!floor) fail($sformatf("testbench counter of row %0d fell below zero", r));
           value[r][c] = 0;
         end
         // Clamp only in a run that tests saturation, since every other run must stay below the limit
@@ -403,6 +405,7 @@ package occ_tb_pkg;
     link_request flight [$];
     int rewalk_next [int];
     report_entry log [$];
+    bit [63:0] presented [int][$];
     bit enabled;
     bit core_up;
     int threshold;
@@ -651,7 +654,12 @@ package occ_tb_pkg;
       slot_record s;
       int position;
       bit subtract;
+      bit [63:0] stored;
       memory.dequeue(queue, flow, cells);
+      stored = flow;
+
+      // Present another key than the stored one where a run asks for it
+      if (presented.exists(queue) && presented[queue].size() > 0) flow = presented[queue].pop_front();
       if (!core_up) return;
       s = lookup(queue);
       if (s == null || s.phase == PHASE_IDLE || s.phase == PHASE_WAITING) return;
@@ -661,7 +669,7 @@ package occ_tb_pkg;
       else if (position >= s.boundary) subtract = s.drain_mark < 0 || position < s.drain_mark;
       else subtract = position < s.walked;
       if (subtract) begin
-        if (!s.ledger_key.exists(position) || s.ledger_key[position] != flow || s.ledger_length[position] != int'(cells)) begin
+        if (!s.ledger_key.exists(position) || s.ledger_key[position] != stored || s.ledger_length[position] != int'(cells)) begin
           fail($sformatf("testbench: queue %0d position %0d subtracted but not counted", queue, position));
         end else begin
           s.ledger_key.delete(position);
