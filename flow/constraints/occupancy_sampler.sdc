@@ -78,16 +78,14 @@ foreach chain {0 1 2 3 4 5 6 7 8 9} {
 if {$mode eq "func"} {
     set row_chains {2 4 6 8}
     set row_scan_in [get_ports [lmap chain $row_chains {string cat "scan_in\[" $chain "\]"}]]
-    set row_scan_out [get_ports [lmap chain $row_chains {string cat "scan_out\[" $chain "\]"}]]
     # These chains run from the north-edge ports to partition pins in the middle of the die, which half the
     # core period does not reach. In func mode scan_en keeps the partitions' flops off their chains, so the
-    # ports get a second cycle for setup there, and hold stays at the launching edge. Shift mode times them at
-    # the shift period. The equivalence proof of each level, made with scan_en at 0, shows that no register
-    # takes its next value from a scan path in func mode.
+    # scan inputs get a second cycle for setup there, and hold stays at the launching edge. Shift mode times
+    # them at the shift period. The equivalence proof of each level, made with scan_en at 0, shows that no
+    # register takes its next value from a scan path in func mode. The scan outputs meet half the period and
+    # need no exception.
     set_multicycle_path -setup 2 -from $row_scan_in
     set_multicycle_path -hold 1 -from $row_scan_in
-    set_multicycle_path -setup 2 -to $row_scan_out
-    set_multicycle_path -hold 1 -to $row_scan_out
 }
 
 # Test pins, where the flow leaves them free
