@@ -105,7 +105,8 @@ the specification.
        ``VSSA`` pins at the sensor's edges.
      - top floorplan and placement checks, routed top with no signal below
        M7 over the sensor
-     - not yet run
+     - passes on the routed top (``check-route-occupancy_sampler``, r08):
+       no signal shape below M7 over the sensor
    * - D11
      - Spine-edge pins of the mirrored copies cannot land on both the M4 and
        the M6 track grids.
@@ -113,7 +114,8 @@ the specification.
      - Spine-edge pins on M4 alone, and the MX and R180 copies placed so that
        their pins land on M4 tracks.
      - top placement check (pins on track), no router violations
-     - not yet run
+     - passes on the routed top (r08): all 1,268 partition pins and their
+       M4 wire ends on track, 0 router violations
    * - D12
      - With M7 power only over the partitions, the spine's grid and ``VDDA``
        have no way down from M8 and M9.
@@ -121,7 +123,8 @@ the specification.
      - M7 via stacks from M8 to the spine's M6 straps, and ``VDDA`` and
        ``VSSA`` landings at the sensor, outside the corridor.
      - grid and IR checks of the top, LVS of ``VDDA`` and ``VSSA``
-     - not yet run
+     - passes in the top's whole sign-off (r08): grid, LVS, and IR with
+       ``VDDA`` at 0.06%
    * - R1
      - One dequeue in the first seven cycles after the head lookup overtakes
        the walk, which is abandoned and leaves the whole standing queue
@@ -206,6 +209,5 @@ the specification.
 
 The queue model runs and reproduces the loss table of the specification. Every
 testbench run named above passes in the sign-off command's bench check, and the two Murphi models run with
-no error and fail when any checked rule is turned off. The checks of D10 to D12 belong to the top's layout. The top's
-floorplan check now exists, and the routing, grid and IR checks have not been
-run.
+no error and fail when any checked rule is turned off. The checks of D10 to D12 belong to the top's layout and
+pass on the routed top.

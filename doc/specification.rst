@@ -1159,10 +1159,20 @@ sees only the ports and the ring. Its runs are selected with
    * - ``walk_races``
      - dequeues that overtake a walk, and dequeues before the head response
    * - ``standing_flow``
-     - the known miss of a standing flow
+     - four standing flows that only the probe pass can report
 
-Mutants are not measured, because the mutant runs need every testbench run to
-pass and ``standing_flow`` fails by design on the known miss.
+The runs reach 99.9% of the RTL's lines and 99.2% of its branches at the top,
+and every line and branch of the partition. In the directed runs the seeds
+give one row a counter of its own for every key, so that the four-row minimum
+is that row's count and a wrong update in it shows in the reports. The mutant
+bars are not met at either level (see the README for the figures).
+
+A scan shift simulation shifts a pattern through every chain of the final
+netlists of both levels in ``shift`` mode at 5 ns and checks each chain's
+length and data. It fails on a copy of the partition's netlist in which one
+scan input skips a flop. Flat timing reads the top's final netlist with the
+four partition copies inside, each with its own parasitics, in both modes at
+every corner.
 
 A four-state check (``tb/x_check_tb.sv``, ``make xcheck``) starts each level
 from an unknown state, holds every input at 0, asserts both resets for the
@@ -1172,3 +1182,13 @@ clear sequence has no reset. The placed partition is proved equivalent to its
 RTL in two steps, the RTL against the synthesized netlist and that netlist
 against the placed one. The floorplan of each level is checked after
 placement.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``79d9eb4``. The files under ``rtl/``, ``models/``
+and ``views/`` of that commit are the ones that both levels were routed and
+signed off from (runs r07 and r08). A later change to them must state its
+reason in its commit and in the run record that follows it, and both levels
+must then be built and signed off again.

@@ -88,3 +88,23 @@ SRAM views are estimates.
      - not run
      - not recorded
      - 335.2 x 307.5 um
+   * - r07
+     - sketch_row
+     - routed, GDS, views; whole sign-off
+     - +57.3 (sign-off, SS)
+     - 0
+     - +11.8 (FF)
+     - 0 router violations, 0 DRC
+     - 0
+     - 54,257 placed
+     - 124.4 x 146.3 um
+   * - r08
+     - occupancy_sampler
+     - routed, GDS; whole sign-off, flat timing, scan shift
+     - +3.5 (sign-off, SS)
+     - 0
+     - +11.2 (FF)
+     - no overflow, 0 router violations
+     - 0
+     - 59,675 placed
+     - 335.2 x 307.5 um
