@@ -4,7 +4,7 @@ Top level to GDS and whole sign-off
 The top was built from the RTL frozen at ``79d9eb4`` on the routed partition of r07, from synthesis through
 placement with repair, scan stitching, the clock trees, repair, global and detailed routing with repair on
 extracted wires, fill and the GDS merge, with the flow of commit ``bfc4340``. The whole sign-off ran on it with
-``--record`` (WHOLETIME minutes on four cores).
+``--record`` (89 minutes on four cores).
 
 Placement now repairs design rules and setup on the placed wires before legalization. That alone took the
 placed top from -142.8 ps (r06) to met, and the slot-table, walker and spine changes of this round took the
@@ -54,7 +54,11 @@ that.
 The flow's own final timing read -103.5 ps at SS over 260 endpoints where sign-off reads +3.5 ps, so its last
 repairs chase misses that sign-off does not see.
 
-Sign-off summary: see the README, section What is open, and the pending list.
+The whole run ended in SIGNOFF FAIL with 27 checks passed: every timing, layout, LVS, DRC, IR, power,
+crossings, bench, coverage and gatesim check. ``levels`` failed, because the partition's own whole run (r07)
+had judged the same layout from another build folder, and mutants stayed open (23 of 30 over all modules with
+this run's testbench). Both now stand in the pending list. Figures of the run: setup slack +3.5 ps, hold
++11.2 ps, 50,040 timed endpoints, 12 exceptions, power 40.3 mW on the workload, 528,830 um of wire.
 
 The whole run used the testbench of ``97592e5``. With the testbench of ``36d8a3d``, which makes one row exact in
 the directed runs and keeps the design's assertions off until the first reset, gatesim passed 22 of 22 at both

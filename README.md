@@ -15,8 +15,9 @@ MX and R180, the sensor at the centre, the candidate SRAMs north of it, and the 
 between them.
 
 **The block is not signed off.** Both levels have been routed to GDS and run through the whole sign-off in
-both modes at every corner. Timing, layout, LVS, crossings, coverage and the bench pass at both levels; what
-stays open is listed below and in `signoff/pending`. RTL freeze is declared at commit `79d9eb4` (see the
+both modes at every corner. Timing, layout, DRC, LVS, IR, crossings, coverage, gate-level simulation and the
+bench pass at both levels. The top's whole run (r08) ended in SIGNOFF FAIL with 27 checks passed, failing only
+`levels` and open on mutants; what stays open is listed below and in `signoff/pending`. RTL freeze is declared at commit `79d9eb4` (see the
 specification, section RTL freeze).
 
 ## Targets and results
