@@ -199,6 +199,7 @@ include checks.mk
 # Release 1.1 ECO of both levels, and the chained ring bench on its patched tree
 include eco.mk
 include ring_chain.mk
+include spare.mk
 
 # Sign-off of both levels, and the hand-off
 include release.mk
