@@ -622,9 +622,12 @@ A controller written for release 1.0 cannot drive a release 1.1 ring. Its
 headers are read with the new fields, so a 1.0 frame to a row reaches some
 other node of the chain, possibly as a write (a 1.0 write of SEED[1] to
 ``u_row3`` of a single instance, header 0xC101, becomes a write of CONTROL at
-hop 65 in a chain of 16). The ID registers are those of release 1.0, so
-software cannot tell the releases apart from them and must be built for the
-release that the chip carries.
+hop 65 in a chain of 16). The ID registers are those of release 1.0 in
+every release. From release 1.2 the REVISION register tells the releases
+apart (section Registers). A read of its address in releases 1.0 and 1.1
+answers code 3, so software can find the frame format before it writes
+anything, as long as it reads with a header that both formats take for the
+same node (hop 0, address below 0x80).
 
 Reads and writes
 ----------------
@@ -691,6 +694,12 @@ Top (hop 0 within the instance)
      - core
      - see below
      - [0] ready, [1] clearing
+   * - 0x04
+     - REVISION
+     - R
+     - core
+     - see below
+     - [15:8] base-layer release, [7:4] 0, [3:0] metal revision
    * - 0x10, 0x11
      - EVENTS_TAKEN lo, hi
      - R
@@ -802,6 +811,12 @@ Row (hops 1 to 4 within the instance)
      - core
      - 0
      - lanes accepted into a pending table
+   * - 0x06
+     - REVISION
+     - R
+     - core
+     - see below
+     - [15:8] base-layer release, [7:4] 0, [3:0] metal revision
    * - 0x80 + i
      - SEED[i], i = 0 to 68
      - RW
@@ -819,6 +834,24 @@ clearing, so that code is itself the sign that a clear is running, and a
 served read of STATUS shows ready (0b01). Writes to SEED[i] are refused with
 code 4 while sampling is enabled. A write to a read-only register changes
 nothing and answers code 0. Addresses not listed answer code 3.
+
+REVISION tells the releases apart. Its base-layer field is 0x12 from release
+1.2 on, and its metal revision counts the metal-only changes made on those
+base layers. Each metal revision bit is driven by one of a tie-high and a
+tie-low cell placed side by side, so a later change can set it either way in
+metal alone. Every node of one instance reads the same value.
+
+.. list-table:: REVISION values
+   :header-rows: 1
+
+   * - Release
+     - REVISION
+   * - 1.0 and 1.1
+     - no such register, a read answers code 3
+   * - 1.2 base layers with no metal change (spare base)
+     - 0x1200
+   * - 1.2 (ring resynchronisation after a reset)
+     - 0x1201
 
 Release 1.0 had the seeds at 0x100 + i and the other registers at the same
 addresses with 12 bits (0x000 to 0x023). The seeds move to 0x80 + i because
@@ -874,16 +907,66 @@ code 1 from its first ring cycle after a reset until the row's ready state has
 crossed into the ring domain. A frame sent to a row just after ``ring_rst_n``
 alone can therefore be refused, and you then send it again.
 
-In a chain of instances every ``ring_rst_n`` must come from one source, and
-the controller must keep ``ring_in_valid`` low from the assertion of a ring
-reset until the third ``ring_clk`` edge after its release. A node restarts
-its word count only on an idle cycle, so an instance whose ring reset ends
-while another instance's frames stream through it can take a later word of
-a passing frame as a header and act on it (for example write its own
-SENSOR_CTRL with another node's read data), and the instances after it then
-lose frames until the next idle cycle. Frames that were partly inside the
-chain when the reset asserted are lost, and some of them may already have
-taken effect at nodes before the reset instance.
+Resynchronisation after a ring reset
+------------------------------------
+
+From release 1.2 each node resynchronises on its own after a reset of its
+instance. A node takes the words at its input only once it has seen an idle
+cycle there, that is ``ring_in_valid`` low at a ``ring_clk`` edge during its
+reset or after it. Until then it takes no word as a header, starts no access
+and forwards nothing, so ``ring_out_valid`` stays low. Every run of words
+that leaves a node therefore begins with a header, and the nodes after a
+reset instance never see the rest of a frame. An instance can be reset alone
+while the ring serves the others, and its ``ring_rst_n`` needs no common
+source with the other instances.
+
+Frames that meet a reset of instance k are handled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Frame
+     - Outcome
+   * - Reaches instance k while its nodes are in reset or not yet
+       resynchronised
+     - Dropped at instance k from that word on. Its dropped words reach no
+       later node and never return to the controller.
+   * - Cut by the assertion of the reset, with its first words already past
+       instance k
+     - Its first words travel on and end in an idle cycle, where every later
+       node restarts its word count. An addressed node after instance k
+       starts the access only if the frame's W2 reached it, and the reply is
+       then lost.
+   * - Addressed to a node before instance k
+     - Takes effect as usual. Its reply is lost if it reaches instance k
+       while that drops words.
+   * - Sent after the first idle cycle that reaches instance k after the
+       release
+     - Handled as usual at every node.
+
+A frame that does not come back to the controller as 4 consecutive words is
+lost. With a gapless stream the reset instance drops every frame until an
+idle cycle reaches it, so the controller must recover as follows. When a
+frame does not come back whole, it leaves ``ring_in_valid`` low for at least
+one cycle before its next frame, and then sends again every frame that did
+not come back whole. A lost frame may already have taken effect. Every
+register write sets a value and the sketch clear starts only when CONTROL's
+enable goes from 0 to 1, so a frame that is sent twice leaves the state that
+one leaves. A repeated read returns the value again.
+
+A reset of the whole ring behaves as in release 1.1. With ``ring_in_valid``
+low at the reset's last edge, the nodes resynchronise at once and the first
+frame may be driven at the third ``ring_clk`` edge after ``ring_rst_n``
+rises.
+
+Releases 1.0 and 1.1 lack this resynchronisation. There every ``ring_rst_n``
+of a chain must come from one source, and the controller must keep
+``ring_in_valid`` low from the assertion of a ring reset until the third
+``ring_clk`` edge after its release. Otherwise an instance whose ring reset
+ends while other frames stream through it can take a later word of a passing
+frame as a header and act on it (for example write its own SENSOR_CTRL with
+another node's read data).
 
 
 Requests that meet

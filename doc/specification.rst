@@ -908,6 +908,15 @@ its hops counted modulo 8, two chained instances aliased (the second
 instance's ``u_row2`` took the first instance's top-node frames), so each
 instance needed its own ring segment.
 
+Release 1.2 adds a REVISION register at every node and makes each node
+resynchronise on its own after a reset of its instance. A node keeps a flag,
+set by an idle cycle at its input and cleared by any word that arrives while
+it is in reset. Without the flag it treats its input as idle, so it takes no
+header and forwards nothing. A reset of one instance in mid-frame therefore
+never makes its nodes act on a passing word, which release 1.1 allowed
+(design review E1). The outcome for frames in flight and the controller's
+recovery are in the interface description.
+
 ``pvt_sensor`` (``u_sensor``) sits in the top's ring domain. SENSOR_CTRL drives
 its ``ctrl[7:0]`` and SENSOR holds ``readout[11:0]``, both as ring-domain
 registers of the top node, so their accesses need no handshake. In
@@ -1316,13 +1325,94 @@ against the placed one. The floorplan of each level is checked after
 placement.
 
 
+Spare cells and metal revisions
+===============================
+
+Release 1.2 is built in two steps. Its base layers, the spare base, are
+release 1.1's logic with the REVISION register and islands of spare cells,
+made as an all-layer ECO of the release 1.1 layouts. The resynchronisation of
+the ring node is then made in metal alone, on the spare base's spares. A
+later fix of either level can follow the same path without new base layers.
+
+Each island holds the cells below, inputs tied low through the island's own
+tie cell, outputs open and marked ``dont_touch``. The mix follows the fixes
+that this design is likely to need. The ring node's resynchronisation needs
+one ring-domain register and four to six two-input gates. A fix in a decode or
+a compare needs NAND, NOR and XNOR gates with an AOI or OAI to merge terms.
+The kit has no 2:1 multiplexer, so an AO22 with the island's inverter on the
+select stands in for one. A register bit of either clock domain needs a scan
+flip-flop.
+
+.. list-table:: Spare island
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - Count
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+   * - Inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+   * - AOI21
+     - ``AOI21x1_ASAP7_75t_R``
+     - 1
+   * - OAI21
+     - ``OAI21x1_ASAP7_75t_R``
+     - 1
+   * - XNOR2
+     - ``XNOR2x1_ASAP7_75t_R``
+     - 1
+   * - AO22 (2:1 multiplexer with an inverter)
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+   * - Scan flip-flop on ``core_clk``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+
+The island beside each level's ring node also holds two scan flip-flops on
+``ring_clk``, within 20 um of the node's registers. Every standard cell of a
+level lies within 30 um (Manhattan) of a complete island, so a patch cell is
+never far from the logic that it joins. Cells are named
+``spare_<island>_<type>_<n>``.
+
+Spare flip-flops are clocked from a leaf of their domain's clock tree, take
+``scan_en`` and sit in a scan chain of their domain with D tied low, so a
+used one is timed and scanned without a change of the base layers. A fix
+that uses one connects only its D input and its output.
+
+Each bit of REVISION[3:0] comes from a tie-high and a tie-low cell side by
+side (``u_revision.g_bit[i]``), both kept by ``dont_touch``, so a metal-only
+change can set the bit either way. The spare base reads metal revision 0 and
+release 1.2 reads 1.
+
+A metal-only ECO starts from the changed RTL. It synthesises the patched
+design, finds the smallest set of nets whose loads, moved to new logic, make
+the routed netlist equal to that synthesis at every register, maps the new
+logic onto the spare types alone, places each cell on the nearest free spare
+of its type within 30 um of the cells that it joins, and routes the changed
+nets. No cell is added, removed, resized or moved, and the fill stays. It
+stops if a cell has no free spare of its type in reach. The release notes
+give the spares that each level has left.
+
+
 RTL freeze
 ==========
 
 The RTL is frozen at commit ``79d9eb4``, and ``rtl/`` is locked at it.
 Release 1.1 changes the design only through the patches in ``eco/`` and the
 ECO stages on the release 1.0 layouts (section Register ring, and the
-release notes). The files under ``rtl/``, ``models/``
+release notes). Release 1.2 adds the patches in ``eco/spare/`` for its base
+layers and those in ``eco/metal/`` for its metal-only fix (section Spare cells
+and metal revisions). The release 1.1 patch of the ring node is locked as
+well. The files under ``rtl/``, ``models/``
 and ``views/`` of that commit are the ones that both levels were routed and
 signed off from (runs r07 and r08, and again in r13). A later change to them must state its
 reason in its commit and in the run record that follows it, and both levels
