@@ -13,9 +13,12 @@ occupancy_sampler_XCHECK_DEFINES :=
 sketch_row_XCHECK_DESIGN := designs/sketch_row.json
 sketch_row_XCHECK_DEFINES := +define+X_CHECK_ROW
 
-# xcheck_files DESCRIPTION: its RTL, the models of its macros and the clock gate cell that synthesis inserts
+# xcheck_files DESCRIPTION: its RTL, the models of its macros, the clock gate cell that synthesis inserts and the
+# tie cells of the metal revision, taken from the tree that holds the RTL
 xcheck_files = $(XCHECK_PYTHON) -c 'import json, os, sys; design = json.load(open(sys.argv[1])); \
-    models = [f"models/{name}.sv" for name in design["macros"] + ["ICGx1_ASAP7_75t_R"]]; \
+    root = design["files"][0].rpartition("rtl/")[0]; \
+    names = design["macros"] + ["ICGx1_ASAP7_75t_R", "TIEHIx1_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R"]; \
+    models = [f"{root}models/{name}.sv" for name in names]; \
     print("\n".join(design["files"] + [path for path in models if os.path.exists(path)]))' $(1)
 
 xcheck_timescale = $(XCHECK_PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["timescale"])' $(1)
