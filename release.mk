@@ -50,7 +50,70 @@ SIGNOFF_STEPS_1_0 := layouts signoff-sketch_row signoff-occupancy_sampler $(OWN_
 .PHONY: eco-layouts
 eco-layouts: layouts layout-sketch_row-eco layout-occupancy_sampler-eco
 
-SIGNOFF_STEPS := layouts eco-layouts signoff-sketch_row_eco signoff-occupancy_sampler_eco $(OWN_ECO_CHECKS)
+SIGNOFF_STEPS_1_1 := layouts eco-layouts signoff-sketch_row_eco signoff-occupancy_sampler_eco $(OWN_ECO_CHECKS)
+
+# Whole sign-off of each level of the spare base and of release 1.2, the partition's first each time
+define signoff_level_rule
+.PHONY: signoff-$(1)
+signoff-$(1): $(2)
+	$$(if $$(SIGNOFF_LOCK),flock $$(SIGNOFF_LOCK)) signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) \
+	    $$(SIGNOFF_FLAGS) --out $$(SIGNOFF_DIR)/$(1) || true
+	@$$(call signoff_verdict,$(1))
+endef
+$(eval $(call signoff_level_rule,sketch_row_spare,layout-sketch_row-spare))
+$(eval $(call signoff_level_rule,occupancy_sampler_spare,layout-occupancy_sampler-spare))
+$(eval $(call signoff_level_rule,sketch_row_metal,layout-sketch_row-metal))
+$(eval $(call signoff_level_rule,occupancy_sampler_metal,layout-occupancy_sampler-metal))
+
+# Own checks of the spare base and of release 1.2: release 1.1's checks on their folders, with their trees
+# release_check_rules NAME ROW_FOLDER TOP_FOLDER TREE
+define release_check_rules
+$(1)_CHECK_SETTINGS = ROW_LAYOUT=$(2) TOP_LAYOUT=$(3) CHECKS_DIR=$$(BUILD)/checks_$(1) \
+    FLAT_LIMITS=signoff/sketch_row_$(1).toml ROW_SDC_shift=$$(CONSTRAINTS)/sketch_row_eco_shift.sdc \
+    XCHECK_DIR=$$(BUILD)/xcheck_$(1) sketch_row_XCHECK_DESIGN=designs/sketch_row_$(1).json \
+    occupancy_sampler_XCHECK_DESIGN=designs/occupancy_sampler_$(1).json
+
+.PHONY: $$(addprefix $(1)-,$$(ECO_RELEASE_CHECKS))
+$$(addprefix $(1)-,$$(ECO_RELEASE_CHECKS)): $(1)-%: $(4)/tree/patched
+	@$$(MAKE) --no-print-directory $$* $$($(1)_CHECK_SETTINGS)
+
+$(2)/reports/clock_slews_%.tsv: $(2)/6_final.odb $$(FLOW)/sketch_row/clock_slews.tcl $$(CONSTRAINTS)/sketch_row_%.sdc
+	$$(call run_pnr_in,sketch_row,$(2),clock_slews,clock_slews_$$*,CLOCK_MODE=$$* SDC_FILE=$$(CONSTRAINTS)/sketch_row_$$*.sdc)
+
+.PHONY: check-clock-slew-sketch_row-$(1) check-scan-sketch_row-$(1) check-scan-occupancy_sampler-$(1)
+check-clock-slew-sketch_row-$(1): $$(foreach mode,$$(CLOCK_MODES),$(2)/reports/clock_slews_$$(mode).tsv)
+	$$(PYTHON) scripts/check_clock_slew.py $$^ $$(foreach mode,$$(CLOCK_MODES),--sdc $$(mode)=$$(CONSTRAINTS)/sketch_row_$$(mode).sdc)
+
+check-scan-sketch_row-$(1): $(2)/6_final.odb $(2)/reports/scan_chains.txt
+	$$(PYTHON) scripts/check_scan_chains.py --def $(2)/6_final.def --chains $(2)/reports/scan_chains.txt
+
+check-scan-occupancy_sampler-$(1): $(3)/6_final.odb $(3)/reports/scan_chains.txt
+	$$(PYTHON) scripts/check_scan_chains.py --def $(3)/6_final.def --chains $(3)/reports/scan_chains.txt
+
+OWN_CHECKS_$(1) := check-clock-slew-sketch_row-$(1) check-scan-sketch_row-$(1) check-scan-occupancy_sampler-$(1) \
+    check-spares-sketch_row-$(1) check-spares-occupancy_sampler-$(1) $$(addprefix $(1)-,$$(ECO_RELEASE_CHECKS))
+endef
+$(eval $(call release_check_rules,spare,$(ROW_SPARE),$(TOP_SPARE),$(SPARE)))
+$(eval $(call release_check_rules,metal,$(ROW_METAL),$(TOP_METAL),$(METAL)))
+
+# Release 1.1's layouts as they rebuild, against the final DEFs of its release run r18 (runs/r18_defs.sha256, as
+# sha256sum wrote it in that run's build folder)
+.PHONY: check-release-1.1
+check-release-1.1: $(ROW_ECO)/6_final.odb $(TOP_ECO)/6_final.odb
+	$(PYTHON) scripts/check_release_defs.py --digests runs/r18_defs.sha256 --build $(BUILD)
+
+# Release 1.2: releases 1.0 and 1.1 rebuilt, the spare base and release 1.2 built, the whole sign-off of both levels
+# of the spare base and then of release 1.2, the spare base's own checks, and release 1.2's own checks with the
+# chained ring's reset case
+.PHONY: spare-layouts metal-layouts
+spare-layouts: eco-layouts layout-sketch_row-spare layout-occupancy_sampler-spare
+metal-layouts: spare-layouts layout-sketch_row-metal layout-occupancy_sampler-metal
+
+OWN_RELEASE_CHECKS := check-release-1.0 check-release-1.1 check-floorplan-sketch_row check-floorplan-occupancy_sampler \
+    check-views-sensor ring-chain ring-chain-1.2 test-ring-chain-1.2
+SIGNOFF_STEPS := layouts eco-layouts spare-layouts metal-layouts signoff-sketch_row_spare \
+    signoff-occupancy_sampler_spare signoff-sketch_row_metal signoff-occupancy_sampler_metal \
+    $(OWN_CHECKS_spare) $(OWN_CHECKS_metal) $(OWN_RELEASE_CHECKS)
 
 # run_steps STEPS: every step runs, each in a make of its own, and the summary at the end gives each step's verdict.
 # Steps after a failed build are not run, since each would only try the same build again. The sign-off
@@ -67,7 +130,7 @@ define run_steps
 	  $(MAKE) --no-print-directory $$step 2>&1 | tee $(SIGNOFF_DIR)/steps/$$step.log || verdict=fail; \
 	  printf "%s\t%s\t%s\n" $$step $$verdict $$(( $$(date +%s) - start )) >> $(SIGNOFF_DIR)/summary.tsv; \
 	  echo "signoff: $$step $$verdict"; \
-	  case $$step in layouts|eco-layouts) if [ $$verdict = fail ]; then built=0; fi;; esac; \
+	  case $$step in *layouts) if [ $$verdict = fail ]; then built=0; fi;; esac; \
 	done
 	@echo "signoff: summary in $(SIGNOFF_DIR)/summary.tsv"
 	@column -t -s "$$(printf '\t')" $(SIGNOFF_DIR)/summary.tsv
@@ -75,10 +138,13 @@ define run_steps
 	@echo "signoff: PASS"
 endef
 
-# Sign-off of release 1.1, and of release 1.0 as it was released
-.PHONY: signoff signoff-1.0
+# Sign-off of release 1.2, and of releases 1.1 and 1.0 as they were released
+.PHONY: signoff signoff-1.1 signoff-1.0
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
+
+signoff-1.1:
+	$(call run_steps,$(SIGNOFF_STEPS_1_1))
 
 signoff-1.0:
 	$(call run_steps,$(SIGNOFF_STEPS_1_0))
@@ -120,6 +186,7 @@ $(1): $$(call handoff_inputs,sketch_row,$(2)) $$(call handoff_inputs,occupancy_s
 	    --top-lef $$(HANDOFF)/occupancy_sampler/occupancy_sampler.lef --top-def $$(HANDOFF)/occupancy_sampler/occupancy_sampler.def
 endef
 
-# Release 1.1 from the ECO layouts, and release 1.0 as it was handed off
-$(eval $(call handoff_rule,handoff,$(ROW_ECO),$(TOP_ECO)))
+# Release 1.2 from the metal-only ECO's layouts, and releases 1.1 and 1.0 as they were handed off
+$(eval $(call handoff_rule,handoff,$(ROW_METAL),$(TOP_METAL)))
+$(eval $(call handoff_rule,handoff-1.1,$(ROW_ECO),$(TOP_ECO)))
 $(eval $(call handoff_rule,handoff-1.0,$(ROW),$(TOP)))
