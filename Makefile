@@ -200,6 +200,7 @@ include checks.mk
 include eco.mk
 include ring_chain.mk
 include spare.mk
+include spare_checks.mk
 
 # Sign-off of both levels, and the hand-off
 include release.mk
