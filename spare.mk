@@ -55,3 +55,7 @@ $(eval $(call tree_synth_rules,occupancy_sampler,$(METAL),$(TOP_METAL)))
 .PHONY: synth-spare synth-metal
 synth-spare: $(ROW_SPARE)/synth/sketch_row.v $(TOP_SPARE)/synth/occupancy_sampler.v
 synth-metal: $(ROW_METAL)/synth/sketch_row.v $(TOP_METAL)/synth/occupancy_sampler.v
+
+# The function checks of the spare base and release 1.2 read their patched trees
+function-sketch_row_spare function-occupancy_sampler_spare: $(SPARE)/tree/patched
+function-sketch_row_metal function-occupancy_sampler_metal: $(METAL)/tree/patched
