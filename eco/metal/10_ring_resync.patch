@@ -1,7 +1,15 @@
 diff -ruN a/rtl/occ_pkg.sv b/rtl/occ_pkg.sv
 --- a/rtl/occ_pkg.sv
 +++ b/rtl/occ_pkg.sv
-@@ -62,6 +62,6 @@
+@@ -55,6 +55,7 @@
+   localparam logic [2:0] CODE_WRITE_BUSY = 3'd2;
+   localparam logic [2:0] CODE_NO_REGISTER = 3'd3;
+   localparam logic [2:0] CODE_SEED_LOCKED = 3'd4;
++  localparam logic [2:0] CODE_RING_RESET = 3'd5;
+ 
+   // Register identities
+   localparam logic [15:0] TOP_ID = 16'h05A1;
+@@ -62,6 +63,6 @@
  
    // Base layers of release 1.2 in REVISION[15:8], metal revision in [3:0]
    localparam logic [7:0] BASE_RELEASE = 8'h12;
@@ -55,6 +63,15 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
  
    // Capture the header and the data word. The ring address is 8 bits, and its bit 7 goes to
    // bit 8 of the register bus, so that the seeds keep their bus addresses (0x100 + i) and the
+@@ -177,7 +188,7 @@
+   // and 2 in a reply always mean that this frame was refused.
+   always_ff @(posedge ring_clk) begin
+     if (!ring_reset_n) begin
+-      last_code <= occ_pkg::CODE_OK;
++      last_code <= occ_pkg::CODE_RING_RESET;
+       read_addr <= '0;
+       read_data <= '0;
+     end else if (local_read || local_write) begin
 @@ -202,12 +213,12 @@
        out_valid <= 1'b0;
        ring_out_data <= '0;
@@ -70,3 +87,15 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
          ring_out_data <= read_data;
        end else begin
          ring_out_data <= ring_in_data;
+@@ -215,8 +226,8 @@
+     end
+   end
+ 
+-  // Clear the valid flag as the reset asserts, ahead of the first ring edge in reset, because
+-  // the ring must show no word while a node is in reset
+-  assign ring_out_valid = out_valid & ring_reset_n;
++  // Drive the valid flag from its register alone. The reset asserts at any time, and a reset of
++  // one instance while frames pass must not reach the next instance's registers between edges.
++  assign ring_out_valid = out_valid;
+ 
+ endmodule
