@@ -596,10 +596,14 @@ following.
    * - 4
      - refused, seed write while sampling is enabled
      - the node's last completed access
+   * - 5
+     - no access has completed at this node since its ring reset (release
+       1.2), so the outcome of every earlier frame to it is lost
+     - the node's last completed access
 
 Codes 1 and 2 refuse this frame, and such a frame changes nothing. Otherwise
 the frame starts its access, and W2 holds the code of the node's last completed
-access (0, 3 or 4). The frame's own outcome, code 3 or 4 included, is
+access (0, 3, 4 or 5). The frame's own outcome, code 3 or 4 included, is
 returned by the next frame to the same node.
 
 The hop field is 7 bits, so a chain can hold at most 128 nodes, which is 25
@@ -890,7 +894,7 @@ No port accepts a transfer while the logic behind it is in reset or clearing.
      - ignored
    * - ``ring_out_valid``
      - as usual
-     - 0
+     - 0 from the first ``ring_clk`` edge of the reset
 
 During the sketch clear that follows an enable, events are counted in
 EVENTS_TAKEN but add nothing, flags are handled as while sampling is disabled,
@@ -912,13 +916,24 @@ Resynchronisation after a ring reset
 
 From release 1.2 each node resynchronises on its own after a reset of its
 instance. A node takes the words at its input only once it has seen an idle
-cycle there, that is ``ring_in_valid`` low at a ``ring_clk`` edge during its
-reset or after it. Until then it takes no word as a header, starts no access
-and forwards nothing, so ``ring_out_valid`` stays low. Every run of words
-that leaves a node therefore begins with a header, and the nodes after a
-reset instance never see the rest of a frame. An instance can be reset alone
-while the ring serves the others, and its ``ring_rst_n`` needs no common
-source with the other instances.
+cycle there, that is ``ring_in_valid`` low at the last ``ring_clk`` edge of
+its reset or at any edge after it. Until then it takes no word as a header,
+starts no access and forwards nothing, so ``ring_out_valid`` stays low. Every
+run of words that leaves a node therefore begins with a header, and the nodes
+after a reset instance never see the rest of a frame. ``ring_out_valid``
+comes from a register alone. It goes low at the first ``ring_clk`` edge after
+``ring_rst_n`` falls, so the word on ``ring_out`` when the reset asserts
+leaves whole. ``ring_rst_n`` must stay low for at least two ``ring_clk``
+cycles.
+
+An instance can be reset alone, and its ``ring_rst_n`` needs no common source
+with the other instances. While it is held in reset no frame passes it, so
+frames to later instances are lost and no reply comes back from any instance,
+although frames to earlier instances still take effect. A controller that
+knows of a long reset should wait for its end instead of sending frames
+again. After the reset each node of the instance answers code 5 until an
+access completes there, so the controller learns of the reset from the next
+frame to any of them, even when no frame was lost.
 
 Frames that meet a reset of instance k are handled as follows.
 
@@ -946,19 +961,27 @@ Frames that meet a reset of instance k are handled as follows.
      - Handled as usual at every node.
 
 A frame that does not come back to the controller as 4 consecutive words is
-lost. With a gapless stream the reset instance drops every frame until an
-idle cycle reaches it, so the controller must recover as follows. When a
-frame does not come back whole, it leaves ``ring_in_valid`` low for at least
-one cycle before its next frame, and then sends again every frame that did
-not come back whole. A lost frame may already have taken effect. Every
-register write sets a value and the sketch clear starts only when CONTROL's
-enable goes from 0 to 1, so a frame that is sent twice leaves the state that
-one leaves. A repeated read returns the value again.
+lost, and a frame's outcome comes back in the next frame to the same node, so
+the outcome of the frame before a lost one is lost with it. With a gapless
+stream the reset instance drops every frame until an idle cycle reaches it,
+so the controller must recover as follows. When a frame does not come back
+whole, or a reply shows code 5, it stops sending new frames and leaves
+``ring_in_valid`` low for at least one cycle. It then sends again, in their
+first order, the earliest frame whose outcome it has not received and every
+frame that it sent after that one, whether or not they came back whole, with
+the spacing of 5 ring cycles between frames to one node. A lost frame may
+already have taken effect. Every register write sets a value, so sending the
+frames again in their first order leaves each register with the last value
+sent, and a repeated read returns the value again. The sketch clear starts
+when CONTROL's enable goes from 0 to 1, so a resent pair of a disable and an
+enable would clear twice. The controller therefore sends a CONTROL write only
+once every earlier frame has come back whole with its outcome received, and
+no other CONTROL write until this one's outcome is received.
 
-A reset of the whole ring behaves as in release 1.1. With ``ring_in_valid``
-low at the reset's last edge, the nodes resynchronise at once and the first
-frame may be driven at the third ``ring_clk`` edge after ``ring_rst_n``
-rises.
+A reset of the whole ring behaves as in release 1.1, but for code 5. With
+``ring_in_valid`` low at the reset's last edge, the nodes resynchronise at
+once and the first frame may be driven at the third ``ring_clk`` edge after
+``ring_rst_n`` rises.
 
 Releases 1.0 and 1.1 lack this resynchronisation. There every ``ring_rst_n``
 of a chain must come from one source, and the controller must keep
