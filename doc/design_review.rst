@@ -394,7 +394,9 @@ no fault. The faults found are E1 to E6.
        RTL is left as it is.
      - the rule in both documents; the chained ring run resets all 16
        instances together with the ring idle
-     - fixed by a rule; a reset of one instance alone is not supported
+     - closed in release 1.2: each node resynchronises on its own after a
+       reset (section Release 1.2 ring resynchronisation), fixed in metal
+       on the spare base, and the rule is dropped
    * - E2
      - The patch changed only the ring node, so both testbenches still sent
        1.0 headers: the partition bench's ``registers`` run gave 499 errors
@@ -434,7 +436,9 @@ no fault. The faults found are E1 to E6.
        would be a change of the core side, which the change otherwise
        leaves alone, so none is made.
      - interface description, section Register ring
-     - documented
+     - closed in release 1.2: the REVISION register (top 0x04, rows 0x06)
+       reads 0x1201, and releases 1.0 and 1.1 answer its address with
+       code 3
    * - E6
      - Outside the change: the 1.0 rule allowed the first frame at the
        second ``ring_clk`` edge after ``ring_rst_n`` rises, which is the
@@ -445,3 +449,108 @@ no fault. The faults found are E1 to E6.
      - The first frame is allowed from the third edge on.
      - interface description, section Reset behaviour at the ports
      - fixed
+
+
+Release 1.2 ring resynchronisation
+==================================
+
+The resynchronisation changes the ring protocol's behaviour at a reset, so it
+was reviewed in the same way: the specification's text and the ring node's
+patch were read alone, and concrete cases were worked through them and
+simulated on a chain of 4 instances (20 patched nodes with their reset
+synchronisers and handshake targets in front of register stubs, and a
+controller model). The cases were a reset of one instance asserted and
+released at each word of a frame and while the ring was idle (399 timings,
+and 532 more for the first and the last instance), gapless and gapped
+streams, two resets back to back, all instances reset together with and
+without an idle ring, frames addressed to nodes before, inside and after the
+reset instance, and writes crossing to the core as the reset asserts. On the
+release 1.1 node the same bench took a passing word as a header in 99 of 399
+timings. On the patched node no node acted on a passing word in any case.
+The faults found are R1 to R8, in the recovery rule, in what a reset does to
+the state that replies report, and in one path that release 1.1's rule hid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - THRESHOLD written 0x0005 and, 10 ring cycles later, 0x0007 at a node
+       before a reset instance: the first frame takes effect but is lost,
+       the second comes back, and resending only the lost frame leaves
+       0x0005. With CONTROL 1 then 0, sampling stays enabled.
+     - serious
+     - Go-back recovery: the controller resends, in their first order, the
+       earliest frame whose outcome it has not received and every frame
+       after it.
+     - interface description, section Resynchronisation after a ring reset;
+       the chained-ring bench's controller
+     - fixed
+   * - R2
+     - A seed write refused with code 4 is followed by a frame to the same
+       node that takes effect and is lost. Its resend reports code 0, so the
+       refused write looks done.
+     - moderate
+     - The go-back point of R1 counts the frame whose outcome was lost with
+       the next one.
+     - as R1
+     - fixed
+   * - R3
+     - A reset of one instance while the ring is idle clears its nodes' last
+       code, address and data. The next reply reads as ID = 0x0000 with
+       code 0, and a pending code 4 becomes 0, with no lost frame to warn
+       the controller.
+     - moderate
+     - A node's last code resets to a new code 5 (no access completed since
+       the ring reset), which the controller treats as a lost frame.
+     - ring node patch; the benches' reset runs expect code 5
+     - fixed
+   * - R4
+     - CONTROL 0 and then 1 both take effect and are lost. Resent, the core
+       sees 0, 1, 0, 1, and the second enable clears the sketch again.
+     - moderate
+     - One CONTROL write in flight, sent only when every earlier frame has
+       come back with its outcome.
+     - interface description
+     - fixed by a rule
+   * - R5
+     - ``ring_out_valid`` is ``out_valid`` gated by the reset, which asserts
+       at any time, so with frames passing its fall can land inside the next
+       instance's sampling window. Forced on the bench, that node's
+       registers split and it records address 0x03 with the previous data.
+     - moderate
+     - ``ring_out_valid`` comes from its register alone and goes low at the
+       first edge of the reset.
+     - ring node patch; equivalence of the final netlists with the patched
+       RTL
+     - fixed
+   * - R6
+     - The text counted an idle cycle at any edge during the reset, while
+       the node keeps only the last one.
+     - minor
+     - The text names the last edge of the reset.
+     - interface description
+     - fixed
+   * - R7
+     - While one instance is held in reset for 2 us, nothing comes back from
+       any instance, and six writes ran 44 times under the recovery rule.
+     - minor
+     - The text says that no frame passes a held reset, and that a
+       controller that knows of a long reset waits for its end.
+     - interface description
+     - fixed by a rule
+   * - R8
+     - A ``ring_rst_n`` pulse of 2 to 8 ns that ends before the next
+       ``ring_clk`` edge replays the node's last write (present since
+       release 1.0).
+     - minor
+     - ``ring_rst_n`` stays low for at least two ``ring_clk`` cycles.
+     - interface description
+     - fixed by a rule
+
