@@ -38,3 +38,50 @@ test-ring-chain: $(ECO_TREE)/patched
 	    || ! grep -q "^ring_chain: MISMATCH" $(RING_CHAIN)/1.0/sim.log; then \
 	  echo "ring chain: release 1.0 failed without the bench's verdict"; exit 1; fi
 	@echo "ring chain: release 1.0 failed with $$(grep -o '[0-9]* mismatches$$' $(RING_CHAIN)/1.0/sim.log | tail -n 1), as expected"
+
+# Release 1.2: instance 1 of a chain of 3 and of the chip's chain of 16 reset alone, asserted and released at each
+# word of a frame, while a gapless stream of frames passes. The bench and the models come from release 1.2's
+# patched tree, and the failing run takes the spare base's RTL, whose ring node is release 1.1's.
+RING_RESET_TREE := $(BUILD)/metal/tree
+RING_RESET_BENCH := $(RING_RESET_TREE)/tb/ring_reset_chain_tb.sv
+RING_RESET_TOP := ring_reset_chain_tb
+RING_RESET_MODELS := $(foreach model,fakeregfile_128x64 fakeram7_64x256 pvt_sensor ICGx1_ASAP7_75t_R \
+    TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R,$(RING_RESET_TREE)/models/$(model).sv)
+
+ring_reset_files = { $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(1); \
+    printf '%s\n' $(RING_RESET_MODELS); }
+
+# ring_reset_rule TARGET NAME DESCRIPTION TREE INSTANCES: the reset bench on the RTL of DESCRIPTION, in RING_CHAIN/NAME
+define ring_reset_rule
+.PHONY: $(1)
+$(1): $$(RING_RESET_TREE)/patched $(4)/patched
+	@mkdir -p $$(RING_CHAIN)/$(2)
+	@$$(call ring_reset_files,$(3)) > $$(RING_CHAIN)/$(2)/files.f
+	@$$(call ring_chain_simulate,$$(RING_CHAIN)/$(2),$$(RING_RESET_BENCH),$$(RING_RESET_TOP),INSTANCES=$(5)); \
+	if [ $$$$result = pass ]; then echo "ring chain: $(2) passed in $$$$seconds s"; \
+	else echo "ring chain: $(2) failed in $$$$seconds s, simulator exit $$$$status," \
+	    "last line $$$$(tail -n 1 $$(RING_CHAIN)/$(2)/sim.log)"; exit 1; fi
+endef
+
+$(eval $(call ring_reset_rule,ring-chain-1.2-3,1.2-3,designs/occupancy_sampler_metal.json,$(BUILD)/metal/tree,3))
+$(eval $(call ring_reset_rule,ring-chain-1.2-16,1.2-16,designs/occupancy_sampler_metal.json,$(BUILD)/metal/tree,16))
+$(eval $(call ring_reset_rule,ring-chain-spare-3,spare-3,designs/occupancy_sampler_spare.json,$(BUILD)/spare/tree,3))
+$(eval $(call ring_reset_rule,ring-chain-spare-16,spare-16,designs/occupancy_sampler_spare.json,$(BUILD)/spare/tree,16))
+
+.PHONY: ring-chain-1.2
+ring-chain-1.2: ring-chain-1.2-3 ring-chain-1.2-16
+
+# Expect the bench to reach its own verdict on the spare base and fail there, where instance 1's top node takes
+# the words of passing frames after its reset, before an idle cycle has reached it
+RING_RESET_E1 := ^ring_reset_chain: MISMATCH (resync) .*instance 1 top .*before an idle cycle resynchronised it
+
+.PHONY: test-ring-chain-1.2
+test-ring-chain-1.2: $(RING_RESET_TREE)/patched $(BUILD)/spare/tree/patched
+	@if $(MAKE) --no-print-directory ring-chain-spare-3; then \
+	  echo "ring chain: the spare base passed, the bench does not find a node that takes passing words"; exit 1; fi
+	@if [ "$$(tail -n 1 $(RING_CHAIN)/spare-3/sim.log)" != "$(RING_CHAIN_FAIL)" ] \
+	    || ! grep -q "$(RING_RESET_E1)" $(RING_CHAIN)/spare-3/sim.log; then \
+	  echo "ring chain: the spare base failed without the bench's verdict on passing words"; exit 1; fi
+	@echo "ring chain: the spare base failed as expected, with" \
+	    "$$(grep -o '[0-9]* mismatches (resync)$$' $(RING_CHAIN)/spare-3/sim.log) and" \
+	    "$$(grep -o '[0-9]* mismatches (passing)$$' $(RING_CHAIN)/spare-3/sim.log || echo '0 mismatches (passing)')"

@@ -62,7 +62,8 @@
       "+test=registers +seed=8",
       "+test=resets +seed=9",
       "+test=ring_hops +seed=10",
-      "+test=refusals +seed=11"
+      "+test=refusals +seed=11",
+      "+test=ring_reset_stream +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
