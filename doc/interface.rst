@@ -965,11 +965,18 @@ lost, and a frame's outcome comes back in the next frame to the same node, so
 the outcome of the frame before a lost one is lost with it. With a gapless
 stream the reset instance drops every frame until an idle cycle reaches it,
 so the controller must recover as follows. When a frame does not come back
-whole, or a reply shows code 5, it stops sending new frames and leaves
-``ring_in_valid`` low for at least one cycle. It then sends again, in their
-first order, the earliest frame whose outcome it has not received and every
-frame that it sent after that one, whether or not they came back whole, with
-the spacing of 5 ring cycles between frames to one node. A lost frame may
+whole, it stops sending new frames and leaves ``ring_in_valid`` low for at
+least one cycle. It then goes back to the frame whose outcome the lost frame
+carried, which is the frame sent before it to the same node, and sends that
+frame and every frame that it sent after that one again, in their first
+order, whether or not they came back whole, with the spacing of 5 ring cycles
+between frames to one node. A reply with code 5 is taken in the same way,
+since the outcome that it should have carried is lost, unless the node had
+no frame before it since the reset. A frame refused with code 1 or 2 changes
+nothing and carries no outcome of an earlier frame, so the controller goes
+back to the refused frame itself and sends it and every later frame again in
+their first order, which keeps a refused write from landing after a later
+write to the same register. A lost frame may
 already have taken effect. Every register write sets a value, so sending the
 frames again in their first order leaves each register with the last value
 sent, and a repeated read returns the value again. The sketch clear starts
