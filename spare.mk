@@ -59,3 +59,5 @@ synth-metal: $(ROW_METAL)/synth/sketch_row.v $(TOP_METAL)/synth/occupancy_sample
 # The function checks of the spare base and release 1.2 read their patched trees
 function-sketch_row_spare function-occupancy_sampler_spare: $(SPARE)/tree/patched
 function-sketch_row_metal function-occupancy_sampler_metal: $(METAL)/tree/patched
+
+include spare_layout.mk

@@ -2,6 +2,7 @@
 """Functional ECO patch from two synthesized netlists."""
 
 import argparse
+import fnmatch
 import gzip
 import json
 import pathlib
@@ -393,18 +394,60 @@ class Simulator:
         return self.values[net]
 
 
-def changed_roots(old, new, seed):
+def changed_roots(old, new, seed, rounds=1):
     old_roots, new_roots = old.roots(), new.roots()
-    old_sim, new_sim = Simulator(old, seed), Simulator(new, seed)
-    changed, only_old, only_new = [], [], []
+    changed, only_old, only_new = set(), [], []
     for key in sorted(set(old_roots) | set(new_roots)):
         if key not in new_roots:
             only_old.append(key)
         elif key not in old_roots:
             only_new.append(key)
-        elif old_sim.value(old_roots[key]) != new_sim.value(new_roots[key]):
-            changed.append(key)
-    return changed, only_old, only_new
+    common = sorted(set(old_roots) & set(new_roots))
+    for round_seed in range(seed, seed + rounds):
+        old_sim, new_sim = Simulator(old, round_seed), Simulator(new, round_seed)
+        for key in common:
+            if key not in changed and old_sim.value(old_roots[key]) != new_sim.value(new_roots[key]):
+                changed.add(key)
+        if rounds > 1:
+            print(f"eco_patch: round {round_seed - seed + 1} of {rounds}, {len(changed)} changed pins")
+    return sorted(changed), only_old, only_new
+
+
+# Roots whose new logic reads a kept cell's output, found forward through the logic from those outputs
+def reading_roots(graph, kept):
+    loads = {}
+    for name, (master, pins) in graph.netlist.instances.items():
+        for pin, net in pins.items():
+            if pin_direction(graph.cells, master, pin) == "input":
+                loads.setdefault(graph.netlist.resolve(net), []).append((name, pin))
+    queue = []
+    for name in kept:
+        master, pins = graph.netlist.instances[name]
+        queue.extend(graph.netlist.resolve(net) for pin, net in pins.items()
+                     if pin_direction(graph.cells, master, pin) == "output")
+    roots = graph.roots()
+    root_of = {}
+    for key, net in roots.items():
+        root_of.setdefault(net, []).append(key)
+    found, seen = set(), set()
+    while queue:
+        net = queue.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        found.update(key for key in root_of.get(net, []) if not key.startswith("port:"))
+        for name, pin in loads.get(net, []):
+            if graph.kind[name] != "logic":
+                continue
+            master, pins = graph.netlist.instances[name]
+            queue.extend(graph.netlist.resolve(n) for p, n in pins.items()
+                         if pin_direction(graph.cells, master, p) == "output")
+    return sorted(found)
+
+
+# Layout names escape the brackets of flattened hierarchy names
+def layout_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 # Cone of each changed root in the new netlist, down to its leaves
@@ -460,6 +503,11 @@ def main():
     parser.add_argument("--out", required=True, help="folder for patch.tcl and patch.json")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--expect-roots", type=int, help="fail unless exactly this many roots changed")
+    parser.add_argument("--rounds", type=int, default=1,
+                        help="rounds of random states, each from its own seed, for changes that few states reach")
+    parser.add_argument("--keep", nargs="+", default=[], metavar="PATTERN",
+                        help="cells of the patched netlist to add under their own names, whether or not a changed "
+                             "cone holds them; the logic that reads them is patched too")
     args = parser.parse_args()
 
     print("eco_patch: reading libraries")
@@ -471,7 +519,7 @@ def main():
     new = Graph(Netlist(args.new, cells), cells)
     print(f"eco_patch: comparing the next state of {len(new.roots())} register, macro and output pins "
           f"over {VECTOR_BITS} random states")
-    changed, only_old, only_new = changed_roots(old, new, args.seed)
+    changed, only_old, only_new = changed_roots(old, new, args.seed, args.rounds)
     if only_old or only_new:
         for key in only_old[:10]:
             print(f"eco_patch: only in the released netlist: {key}")
@@ -486,17 +534,38 @@ def main():
                  "the patch handles register and macro inputs only")
     for key in changed:
         print(f"eco_patch: changed {key}")
+
+    # Take over the logic that reads the kept cells, which may compute what the released logic does
+    kept = sorted(name for name in new.netlist.instances
+                  if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.keep))
+    if args.keep and not kept:
+        sys.exit(f"eco_patch: no cell matches {args.keep}")
+    for name in kept:
+        if name in old.netlist.instances:
+            sys.exit(f"eco_patch: kept cell {name} is in the released netlist already")
+    reading = [key for key in reading_roots(new, kept) if key not in changed] if kept else []
+    for key in reading:
+        print(f"eco_patch: reads a kept cell {key}")
+    changed = sorted(changed + reading)
     if args.expect_roots is not None and len(changed) != args.expect_roots:
         sys.exit(f"eco_patch: {len(changed)} changed pins, {args.expect_roots} expected")
 
     new_roots = new.roots()
     cone_cells, leaves = cone(new, [new_roots[key] for key in changed])
+    cone_cells += [name for name in kept if name not in cone_cells]
 
     # Name the new cells and nets, and write the patch
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     cell_names = {name: f"{args.prefix}_cell_{index}" for index, name in enumerate(cone_cells)}
     net_names = {}
+    for name in kept:
+        cell_names[name] = layout_name(name)
+        master, pins = new.netlist.instances[name]
+        for pin, net in pins.items():
+            net = new.netlist.resolve(net)
+            if pin_direction(cells, master, pin) == "output" and net not in net_names and net in new.driver:
+                net_names[net] = layout_name(net)
 
     def reference(net):
         net = new.netlist.resolve(net)
@@ -520,11 +589,13 @@ def main():
     lines = ["# Patch cells, nets and connections, written by scripts/eco_patch.py", ""]
     lines.append("set eco_cells {")
     for name in cone_cells:
-        lines.append(f"    {{{cell_names[name]} {new.netlist.instances[name][0]}}}")
+        cell_name = tcl_word(cell_names[name]) if "\\" in cell_names[name] else cell_names[name]
+        lines.append(f"    {{{cell_name} {new.netlist.instances[name][0]}}}")
     lines.append("}")
     lines.append("set eco_nets {")
     for net in net_names.values():
-        lines.append(f"    {net}")
+        net_name = tcl_word(net) if "\\" in net else net
+        lines.append(f"    {net_name}")
     lines.append("}")
     lines.append("set eco_links {")
     for link in links:
@@ -544,6 +615,8 @@ def main():
         "cell_masters": sorted({new.netlist.instances[n][0] for n in cone_cells}),
         "leaves": {net: list(value) for net, value in sorted(leaves.items())},
     }
+    if kept:
+        summary["kept_cells"] = kept
     (out / "patch.json").write_text(json.dumps(summary, indent=2) + "\n")
     print(f"eco_patch: {len(changed)} changed pins, {len(cone_cells)} cells and {len(net_names)} nets to add, "
           f"{len(leaves)} existing signals to tap")
