@@ -205,19 +205,21 @@ include spare_checks.mk
 # Sign-off of both levels, and the hand-off
 include release.mk
 
-# Continuous integration: the function checks of both ECO levels on the patched RTL, the four-state check of the
-# patched RTL, the reference model's tests, the chained ring run with its failing run on release 1.0, the ECO patch
-# of both levels from their two syntheses, the partition through placement with its floorplan and scan check and the
+# Continuous integration: the function checks of both levels of release 1.2 on its patched RTL, the four-state check
+# of that RTL, the reference model's tests, the chained-ring runs of releases 1.1 and 1.2 with the failing reset case
+# on the spare base's ring node, the REVISION patch of both spare base levels and the ring patch of both release 1.1
+# levels from their syntheses, the partition through placement with its floorplan and scan check and the
 # equivalence proof of its placed netlist, the top placed against the routed partition with its floorplan check, the
-# sensor's views, the early checks of both levels, and the flat budget verdict on its bad case. Release 1.0's
-# function and four-state checks ran at its release on the RTL that the lock now holds, and are left out. The checks
-# of routed layouts and the ECO layouts run in `make signoff`. The top's function checks take longest, so they start
-# first.
+# sensor's views, the early checks of both levels, and the flat budget verdict on its bad case. The function and
+# four-state checks of releases 1.0, 1.1 and the spare base ran at their sign-off on RTL that the lock and the
+# patches now hold, and are left out. The checks of routed layouts and every ECO stage run in `make signoff`. The
+# top's function checks take longest, so they start first.
 .PHONY: ci
-ci: function-occupancy_sampler_eco eco-xcheck-occupancy_sampler eco-xcheck-sketch_row model-tests check-views-sensor \
-    ring-chain test-ring-chain $(ROW_ECO)/patch/patch.tcl $(TOP_ECO)/patch/patch.tcl \
+ci: function-occupancy_sampler_metal metal-xcheck-occupancy_sampler metal-xcheck-sketch_row model-tests \
+    check-views-sensor ring-chain ring-chain-1.2 test-ring-chain-1.2 $(ROW_SPARE)/patch/patch.tcl \
+    $(TOP_SPARE)/patch/patch.tcl $(ROW_ECO)/patch/patch.tcl $(TOP_ECO)/patch/patch.tcl \
     place-sketch_row check-floorplan-sketch_row equiv-sketch_row early-sketch_row \
-    check-floorplan-occupancy_sampler test-check-top-floorplan early-occupancy_sampler function-sketch_row_eco \
+    check-floorplan-occupancy_sampler test-check-top-floorplan early-occupancy_sampler function-sketch_row_metal \
     test-flat-budgets
 
 # The ECO levels' function checks read the patched tree

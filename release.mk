@@ -174,19 +174,28 @@ handoff_sensor = --file pvt_sensor/pvt_sensor.lef views/pvt_sensor.lef - \
 handoff_inputs = $(2)/6_final.gds $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib) \
     $(foreach mode,$(CLOCK_MODES),$(2)/constraints/$(1)_$(mode).sdc)
 
-# handoff_rule TARGET ROW_FOLDER TOP_FOLDER: the hand-off of one release's layouts
+# handoff_rule TARGET ROW_FOLDER TOP_FOLDER [NOTES]: the hand-off of one release's layouts, with its notes if given
 define handoff_rule
 .PHONY: $(1)
-$(1): $$(call handoff_inputs,sketch_row,$(2)) $$(call handoff_inputs,occupancy_sampler,$(3))
+$(1): $$(call handoff_inputs,sketch_row,$(2)) $$(call handoff_inputs,occupancy_sampler,$(3)) $(4)
 	$$(PYTHON) scripts/manifest.py --out $$(HANDOFF) --run $$(HANDOFF_RUN) \
-	    $$(call handoff_level,sketch_row,$(2)) $$(call handoff_level,occupancy_sampler,$(3)) $$(handoff_sensor)
+	    $$(call handoff_level,sketch_row,$(2)) $$(call handoff_level,occupancy_sampler,$(3)) $$(handoff_sensor) \
+	    $(if $(4),--file NOTES.rst $(4) $(4:.rst=.log))
 	$$(PYTHON) scripts/check_views.py --sensor-lef $$(HANDOFF)/pvt_sensor/pvt_sensor.lef \
 	    $$(foreach corner,ss tt ff,--sensor-lib $$(corner)=$$(HANDOFF)/pvt_sensor/pvt_sensor_$$(corner).lib) \
 	    --sensor-netlist $$(HANDOFF)/pvt_sensor/pvt_sensor.v --sensor-model $$(HANDOFF)/pvt_sensor/pvt_sensor.sv \
 	    --top-lef $$(HANDOFF)/occupancy_sampler/occupancy_sampler.lef --top-def $$(HANDOFF)/occupancy_sampler/occupancy_sampler.def
 endef
 
+# Release 1.2's notes: the REVISION value, the spare inventory of both levels and the next metal-only change
+HANDOFF_NOTES := $(BUILD)/handoff_notes/notes.rst
+
+$(HANDOFF_NOTES): $(ROW_METAL)/6_final.odb $(TOP_METAL)/6_final.odb scripts/handoff_notes.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_notes.py --level sketch_row $(ROW_METAL)/6_final.def \
+	    --level occupancy_sampler $(TOP_METAL)/6_final.def --release 1.2 --revision 0x1201 --out $@ | tee $(@:.rst=.log)
+
 # Release 1.2 from the metal-only ECO's layouts, and releases 1.1 and 1.0 as they were handed off
-$(eval $(call handoff_rule,handoff,$(ROW_METAL),$(TOP_METAL)))
+$(eval $(call handoff_rule,handoff,$(ROW_METAL),$(TOP_METAL),$(HANDOFF_NOTES)))
 $(eval $(call handoff_rule,handoff-1.1,$(ROW_ECO),$(TOP_ECO)))
 $(eval $(call handoff_rule,handoff-1.0,$(ROW),$(TOP)))
