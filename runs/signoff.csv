@@ -35,6 +35,24 @@ occupancy_sampler_eco,setup_slack_ns,0.027277
 occupancy_sampler_eco,synth_cells,42335
 occupancy_sampler_eco,timed_endpoints,50037
 occupancy_sampler_eco,wire_length_um,509508
+occupancy_sampler_spare,bench_events_per_cycle,2
+occupancy_sampler_spare,bench_latency_cycles,12
+occupancy_sampler_spare,bench_lost_events,0
+occupancy_sampler_spare,bench_near_far_latency_difference,0
+occupancy_sampler_spare,bench_walk_cycles_per_descriptor,1.797
+occupancy_sampler_spare,cell_area_um2,8476.71
+occupancy_sampler_spare,core_area_um2,24494.5
+occupancy_sampler_spare,die_area_um2,103094
+occupancy_sampler_spare,excepted_endpoints,2484
+occupancy_sampler_spare,exceptions,9
+occupancy_sampler_spare,hold_slack_ns,0.007963
+occupancy_sampler_spare,max_delays_ns,19.8
+occupancy_sampler_spare,period_ns,0.8
+occupancy_sampler_spare,power_mw,388.053
+occupancy_sampler_spare,setup_slack_ns,0.026217
+occupancy_sampler_spare,synth_cells,42357
+occupancy_sampler_spare,timed_endpoints,50104
+occupancy_sampler_spare,wire_length_um,514991
 sketch_row,bench_cycles,3007
 sketch_row,cell_area_um2,8086.72
 sketch_row,core_area_um2,17500.8
@@ -63,3 +81,17 @@ sketch_row_eco,setup_slack_ns,0.073304
 sketch_row_eco,synth_cells,45247
 sketch_row_eco,timed_endpoints,37334
 sketch_row_eco,wire_length_um,345634
+sketch_row_spare,bench_cycles,3007
+sketch_row_spare,cell_area_um2,8163.3
+sketch_row_spare,core_area_um2,17500.8
+sketch_row_spare,die_area_um2,18207
+sketch_row_spare,excepted_endpoints,3200
+sketch_row_spare,exceptions,10
+sketch_row_spare,hold_slack_ns,0.013453
+sketch_row_spare,max_delays_ns,35.8
+sketch_row_spare,period_ns,0.8
+sketch_row_spare,power_mw,87.0903
+sketch_row_spare,setup_slack_ns,0.073363
+sketch_row_spare,synth_cells,44310
+sketch_row_spare,timed_endpoints,37387
+sketch_row_spare,wire_length_um,371715
