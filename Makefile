@@ -201,6 +201,7 @@ include eco.mk
 include ring_chain.mk
 include spare.mk
 include spare_checks.mk
+include metal.mk
 
 # Sign-off of both levels, and the hand-off
 include release.mk
