@@ -65,11 +65,14 @@ $(eval $(call signoff_level_rule,occupancy_sampler_spare,layout-occupancy_sample
 $(eval $(call signoff_level_rule,sketch_row_metal,layout-sketch_row-metal))
 $(eval $(call signoff_level_rule,occupancy_sampler_metal,layout-occupancy_sampler-metal))
 
-# Own checks of the spare base and of release 1.2: release 1.1's checks on their folders, with their trees
+# Own checks of the spare base and of release 1.2: release 1.1's checks on their folders, with their trees and the
+# partition constraints of each
+ROW_SDC_spare := ROW_SDC_shift=$(CONSTRAINTS)/sketch_row_eco_shift.sdc
+ROW_SDC_metal := ROW_SDC_func=$(CONSTRAINTS)/sketch_row_metal_func.sdc ROW_SDC_shift=$(CONSTRAINTS)/sketch_row_metal_shift.sdc
 # release_check_rules NAME ROW_FOLDER TOP_FOLDER TREE
 define release_check_rules
 $(1)_CHECK_SETTINGS = ROW_LAYOUT=$(2) TOP_LAYOUT=$(3) CHECKS_DIR=$$(BUILD)/checks_$(1) \
-    FLAT_LIMITS=signoff/sketch_row_$(1).toml ROW_SDC_shift=$$(CONSTRAINTS)/sketch_row_eco_shift.sdc \
+    FLAT_LIMITS=signoff/sketch_row_$(1).toml $$(ROW_SDC_$(1)) \
     XCHECK_DIR=$$(BUILD)/xcheck_$(1) sketch_row_XCHECK_DESIGN=designs/sketch_row_$(1).json \
     occupancy_sampler_XCHECK_DESIGN=designs/occupancy_sampler_$(1).json
 

@@ -38,11 +38,11 @@ max = 40
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/sketch_row_func.sdc"]
+sdc = ["flow/constraints/sketch_row_metal_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/sketch_row_eco_shift.sdc"]
+sdc = ["flow/constraints/sketch_row_metal_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
