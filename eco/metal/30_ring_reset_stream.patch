@@ -17,10 +17,19 @@ diff -ruN a/tb/occ_tb.sv b/tb/occ_tb.sv
        ring_in_valid = valid;
        ring_in_data = data;
        -> ring.tick;
-@@ -3162,6 +3166,200 @@
-   endtask
- 
-   //--------------------------------------------------------------------------
+@@ -3159,6 +3163,206 @@
+     test_mode = 1'b0;
+     wait_ready();
+     check_defaults();
++
++    // The ring reset of this block in a stream of frames belongs to this run, since the limits allow 12 runs
++    $display("occ_tb: resets: a ring reset at each word of a streamed frame");
++    cycle_limit = cycle_limit + 60000;
++    for (int assert_word = 0; assert_word <= 4; assert_word++)
++      for (int release_word = 0; release_word <= 5; release_word++) ring_reset_in_stream(assert_word, release_word);
++  endtask
++
++  //--------------------------------------------------------------------------
 +  // ring_reset_stream: a ring reset at each word of a frame and while idle, with frames streaming through it
 +
 +  typedef struct {
@@ -212,13 +221,10 @@ diff -ruN a/tb/occ_tb.sv b/tb/occ_tb.sv
 +    check_identity();
 +    for (int assert_word = 0; assert_word <= 4; assert_word++)
 +      for (int release_word = 0; release_word <= 5; release_word++) ring_reset_in_stream(assert_word, release_word);
-+  endtask
-+
-+  //--------------------------------------------------------------------------
-   // Run selection
+   endtask
  
-   // Keep the design's own assertions off until the first reset has acted, because a run may start the block
-@@ -3185,6 +3383,7 @@
+   //--------------------------------------------------------------------------
+@@ -3185,6 +3389,7 @@
        "walk_turnover": run_walk_turnover();
        "seed_change": run_seed_change();
        "resets": run_resets();
