@@ -490,7 +490,8 @@ the state that replies report, and in one path that release 1.1's rule hid.
        earliest frame whose outcome it has not received and every frame
        after it.
      - interface description, section Resynchronisation after a ring reset;
-       the chained-ring bench's controller
+       the go-back controller of the chained-ring reset case
+       (``ring-chain-1.2``), which reads back every register written
      - fixed
    * - R2
      - A seed write refused with code 4 is followed by a frame to the same
@@ -509,7 +510,9 @@ the state that replies report, and in one path that release 1.1's rule hid.
      - moderate
      - A node's last code resets to a new code 5 (no access completed since
        the ring reset), which the controller treats as a lost frame.
-     - ring node patch; the benches' reset runs expect code 5
+     - ring node patch; both benches check code 5 in the first frame to
+       each node after a ring reset, and the top's ``resets`` and the
+       partition's ``ring_reset_stream`` runs after a reset in a stream
      - fixed
    * - R4
      - CONTROL 0 and then 1 both take effect and are lost. Resent, the core
@@ -527,8 +530,9 @@ the state that replies report, and in one path that release 1.1's rule hid.
      - moderate
      - ``ring_out_valid`` comes from its register alone and goes low at the
        first edge of the reset.
-     - ring node patch; equivalence of the final netlists with the patched
-       RTL
+     - ring node patch; the chained-ring reset case fails any change of
+       ``ring_out_valid`` between ring edges (it does on release 1.1's
+       node); equivalence of the final netlists with the patched RTL
      - fixed
    * - R6
      - The text counted an idle cycle at any edge during the reset, while
@@ -551,6 +555,6 @@ the state that replies report, and in one path that release 1.1's rule hid.
        release 1.0).
      - minor
      - ``ring_rst_n`` stays low for at least two ``ring_clk`` cycles.
-     - interface description
+     - interface description; no bench checks the rule
      - fixed by a rule
 

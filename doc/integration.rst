@@ -742,17 +742,29 @@ and its rows at 5k + 1 to 5k + 4, so the chain has 80 nodes and a frame takes
 the chain could hold 25 instances (128 nodes), and a frame with a hop of 80
 or more returns untaken, with its hop less 80 (modulo 128).
 
-Every instance's ``ring_rst_n`` must come from one source, and the
-controller must hold ``ring_in_valid`` low from the assertion of a ring reset
-until the third ``ring_clk`` edge after its release (interface description,
-section Reset behaviour at the ports). Between two instances, ``ring_out``
+From release 1.2 each instance's ``ring_rst_n`` may come from a source of
+its own, and an instance may be reset alone while frames pass. Its nodes
+drop every word until the ring has been idle at their input, so the
+controller must recover as the interface description says (section
+Resynchronisation after a ring reset): on a frame that does not come back
+whole, or a reply with code 5, it leaves the ring idle for at least one cycle
+and sends again from the frame whose outcome was lost. Each ``ring_rst_n``
+must stay low for at least two ``ring_clk`` cycles. With releases 1.0 and 1.1
+every ``ring_rst_n`` must come from one source, and the controller must hold
+``ring_in_valid`` low from the assertion of a ring reset until the third
+``ring_clk`` edge after its release. Between two instances, ``ring_out``
 of one drives ``ring_in`` of the next within one 10 ns ring cycle, so the
 chip's wire between them must fit the two instances' ring port constraints in
 the table above.
 
 Release 1.0 had a 3-bit hop, so each instance needed a ring segment of its
 own from the controller. Controllers written for release 1.0 cannot drive a
-release 1.1 chain.
+release 1.1 or 1.2 chain. From release 1.2 the REVISION register (top 0x04,
+rows 0x06) tells the releases apart, and it reads 0x1201 in release 1.2.
+
+Release 1.2 carries islands of spare cells at both levels, so that a later
+fix can be made in metal alone. The hand-off notes list every island, its
+place and its free cells, and how to run the next metal-only change.
 
 The four rows of an instance are one netlist, so the controller must write
 each row's hash seeds over the ring after every core reset (interface
@@ -895,14 +907,15 @@ Known weaknesses
    * - The SRAM views are typical only
      - memory timing and power are estimates
      - r13
-   * - A node restarts its word count only on an idle cycle
-     - a ring reset of one instance alone while frames pass can make its
-       nodes take passing words as headers, so every ``ring_rst_n`` must come
-       from one source, with the ring idle around the reset
-     - design review E1
+   * - A reset of one instance drops every frame that reaches it until the
+       ring is idle at its input, and its nodes then answer code 5
+     - the controller must leave an idle cycle and send again from the frame
+       whose outcome was lost; on the chain of 16 each such reset cost 2 to 5
+       go-backs in the bench
+     - ``ring-chain-1.2``; design review R1 to R3
    * - A controller written for release 1.0 sends 1.0 headers
-     - its frames reach other nodes of a 1.1 chain, writes among them, and
-       the ID registers do not tell the releases apart
+     - its frames reach other nodes of a 1.1 or 1.2 chain, writes among them;
+       from release 1.2 REVISION tells the releases apart
      - design review E5
 
 The other known weaknesses of the block are listed in the specification
