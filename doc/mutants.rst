@@ -187,3 +187,16 @@ caught by the patched ``resets`` run, which draws code 2 at every node and
 checks that the refused frame still carries the earlier read. None of the
 survivors lies in the ring node that the change patches.
 
+
+Release 1.2
+===========
+
+The spare base and release 1.2 draw their mutants from their patched RTL
+under ``build/spare/tree`` and ``build/metal/tree``, with their patched
+testbenches. In run r19 the partition caught 30 of 30 and 17 of 20 in
+control at both steps, and the top 27 of 30 and 16 of 20. The survivors are
+those of release 1.1, with the same reasons: numbers 13, 23 and 29 over all
+modules and 97, 99, 100 and 104 in control at the top, and 90, 105 and 109 in
+the partition. None of them lies in the ring node, which the metal-only
+change patches, or in the REVISION read.
+

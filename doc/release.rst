@@ -2,6 +2,220 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 makes the block ready for metal-only changes and makes the first
+one. Its base layers, the spare base, are release 1.1's logic with a REVISION
+register at every node and islands of spare cells at both levels. On those
+base layers the ring nodes' resynchronisation after a reset of their
+instance (design review E1) is made in metal alone, with the fixes of its
+review (code 5 after a ring reset, and ``ring_out_valid`` from its register
+alone). REVISION reads 0x1200 on the spare base and 0x1201 on release 1.2.
+The interface description gives the new behaviour (section
+Resynchronisation after a ring reset) and the register (section Registers),
+and the specification the spare mix and the metal-only flow (section Spare
+cells and metal revisions).
+
+Releases 1.0 and 1.1 still build as released, and ``make signoff`` checks
+their final DEFs against the release runs r14 and r18. The changes are
+patches applied to copies of the RTL, benches and models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Contents
+   * - ``eco/spare/10_revision.patch``
+     - REVISION (top 0x04, rows 0x06) with its metal revision cells
+   * - ``eco/spare/20_revision_bench.patch``
+     - both benches read REVISION
+   * - ``eco/metal/10_ring_resync.patch``
+     - the ring node's resynchronisation, code 5 after a ring reset,
+       ``ring_out_valid`` from its register, metal revision 1
+   * - ``eco/metal/20_bench_expectations.patch``
+     - both benches expect 0x1201 and code 5
+   * - ``eco/metal/30_ring_reset_stream.patch``
+     - a reset of the bench's own ring at every word of a streamed frame
+   * - ``eco/metal/40_ring_reset_chain.patch``
+     - the chained-ring reset case on chains of 3 and 16 instances
+
+The spare base is an all-layer ECO of the release 1.1 databases
+(``flow/LEVEL/eco_spare.tcl``). The REVISION read is patched in as release
+1.1's ring change was, from the two syntheses, and the islands are placed on
+free sites of the routed layout. Release 1.2 is a metal-only ECO of the spare
+base (``flow/LEVEL/eco_metal.tcl``, ``scripts/metal_eco.py``). It compares
+the spare base's routed netlist with the synthesis of the patched RTL, finds
+the nets whose loads must move to new logic and proves the result formally,
+maps that logic onto free spares within reach, and routes the changed nets
+with every cell and the fill kept. The partition comes first at each step,
+and the top is timed with the partition's new views.
+
+
+Status of release 1.2
+---------------------
+
+Both levels of the spare base and of release 1.2 were built and signed off in
+the development build (run r19). The release run, one ``make signoff`` from a
+clean checkout of the release commit, has not been made yet, so release 1.2
+has no release commit and is not released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict in r19
+     - Passed
+   * - ``sketch_row_spare``
+     - SIGNOFF PASS
+     - 29 checks, ``frozen`` and ``goals`` among them
+   * - ``occupancy_sampler_spare``
+     - SIGNOFF PASS
+     - 30 checks, ``frozen``, ``goals`` and ``levels`` among them
+   * - ``sketch_row_metal``
+     - SIGNOFF PASS
+     - 29 checks, ``frozen`` with ``base_layers`` and ``goals`` among them
+   * - ``occupancy_sampler_metal``
+     - SIGNOFF PASS
+     - 30 checks, ``frozen`` with ``base_layers``, ``goals`` and ``levels``
+       among them
+
+
+Frozen figures against their goals
+----------------------------------
+
+The spare base's ``[frozen]`` tables start from each level's release 1.1
+final DEF and keep the ports, pin shapes and order, the outline, the
+placement and the clock tree, with the cells that the REVISION patch removes
+and the spare flip-flops that join the clock trees listed under ``except``
+(``signoff/LEVEL_spare_except.toml``, written from the stage logs). Release
+1.2's tables start from the spare base's final DEF and keep its base layers,
+fill included, ports, pins, pin order and outline.
+
+The goals were first set from the plan before the first runs. Three of them
+were missed and then set again from the first runs, with the reasons in the
+configurations. At the spare base the plan counted 18 and 20 islands and a
+REVISION patch of about 40 cells, while the island plan needs 24 and 31
+islands for a reach of 27 um with its margin, and the patch method replaces
+whole register-input cones, so the REVISION read took the read
+multiplexer's cones of 8 bits. At the top of release 1.2 the router moved 31
+neighbours to clear its first pass's violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sketch_row_spare``
+     - goal
+     - ``occupancy_sampler_spare``
+     - goal
+     - ``sketch_row_metal``
+     - goal
+     - ``occupancy_sampler_metal``
+     - goal
+   * - cells added
+     - 891
+     - at most 950 (first 400)
+     - 627
+     - at most 700 (first 400)
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cells removed
+     - 203
+     - at most 220 (first 60)
+     - 70
+     - at most 80 (first 60)
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cells resized
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cells moved
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - nets rerouted
+     - 1,624
+     - at most 1,800 (first 400)
+     - 822
+     - at most 1,000 (first 400)
+     - 19
+     - at most 40
+     - 52
+     - at most 60 (first 40)
+
+
+Slack before and after
+----------------------
+
+Sign-off slack in r19, setup at SS and hold at FF, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1
+     - Spare base
+     - Release 1.2
+   * - ``sketch_row``
+     - +73.3, +13.5
+     - +73.4, +13.5
+     - +73.4, +12.5
+   * - ``occupancy_sampler``
+     - +27.3, +8.0
+     - +26.2, +8.0
+     - +28.2, +8.0
+
+
+Spares placed, used and left
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Spare cells placed
+     - Used by release 1.2
+     - Left
+   * - ``sketch_row``
+     - 24 (worst reach 26.4 um)
+     - 290 and 24 tie cells
+     - 6: two NAND2, a NOR2, an OAI21 and a ring flip-flop in the ring
+       island, a NAND2 in ``s21``
+     - 284
+   * - ``occupancy_sampler``
+     - 31 (worst reach 26.9 um)
+     - 374 and 31 tie cells
+     - 8: an inverter, a NAND2, a NOR2, an OAI21, an XNOR2 and a ring
+       flip-flop in the ring island, a buffer in ``s23``, an XNOR2 in ``s24``
+     - 366
+
+In the partition the ring island has no NAND2 and no OAI21 left, and in the
+top no OAI21 and no XNOR2, so a second fix of the ring node takes those from
+the next islands. Each level keeps one free ring-domain flip-flop. The
+hand-off notes list every island's place and its free and used cells. At the
+top the ring node's cells that release 1.1 added stand up to 69 um apart, so
+the spare buffer that drives the far ones stands 44 um from the spare gate
+that drives it. Links between two spares may reach 45 um there, while every
+spare stays within 30 um of the layout cells that it joins.
+
+
 Release 1.1
 ===========
 

@@ -210,3 +210,15 @@ SRAM views are estimates.
      - 0
      - partition 87 added, 33 removed; top 84 added, 28 removed, 28 resized
      - 124.4 x 146.3 um, 335.2 x 307.5 um
+   * - r19
+     - both
+     - development build of release 1.2: spare base and metal-only ECO of both levels, SIGNOFF PASS at all four,
+       own checks pass; no release run
+     - spare base +73.4 and +26.2; release 1.2 +73.4 and +28.2 (sign-off, SS)
+     - 0
+     - spare base +13.5 and +8.0; release 1.2 +12.5 and +8.0 (FF)
+     - 0 router violations
+     - 0
+     - spare base: partition 891 added, 203 removed, top 627 added, 70 removed; release 1.2: none added, removed,
+       resized or moved
+     - 124.4 x 146.3 um, 335.2 x 307.5 um

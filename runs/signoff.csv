@@ -35,6 +35,24 @@ occupancy_sampler_eco,setup_slack_ns,0.027277
 occupancy_sampler_eco,synth_cells,42335
 occupancy_sampler_eco,timed_endpoints,50037
 occupancy_sampler_eco,wire_length_um,509508
+occupancy_sampler_metal,bench_events_per_cycle,2
+occupancy_sampler_metal,bench_latency_cycles,12
+occupancy_sampler_metal,bench_lost_events,0
+occupancy_sampler_metal,bench_near_far_latency_difference,0
+occupancy_sampler_metal,bench_walk_cycles_per_descriptor,1.797
+occupancy_sampler_metal,cell_area_um2,8476.71
+occupancy_sampler_metal,core_area_um2,24494.5
+occupancy_sampler_metal,die_area_um2,103094
+occupancy_sampler_metal,excepted_endpoints,2486
+occupancy_sampler_metal,exceptions,9
+occupancy_sampler_metal,hold_slack_ns,0.007963
+occupancy_sampler_metal,max_delays_ns,19.8
+occupancy_sampler_metal,period_ns,0.8
+occupancy_sampler_metal,power_mw,388.055
+occupancy_sampler_metal,setup_slack_ns,0.028168
+occupancy_sampler_metal,synth_cells,42856
+occupancy_sampler_metal,timed_endpoints,50107
+occupancy_sampler_metal,wire_length_um,515167
 occupancy_sampler_spare,bench_events_per_cycle,2
 occupancy_sampler_spare,bench_latency_cycles,12
 occupancy_sampler_spare,bench_lost_events,0
@@ -81,6 +99,20 @@ sketch_row_eco,setup_slack_ns,0.073304
 sketch_row_eco,synth_cells,45247
 sketch_row_eco,timed_endpoints,37334
 sketch_row_eco,wire_length_um,345634
+sketch_row_metal,bench_cycles,3007
+sketch_row_metal,cell_area_um2,8163.3
+sketch_row_metal,core_area_um2,17500.8
+sketch_row_metal,die_area_um2,18207
+sketch_row_metal,excepted_endpoints,3208
+sketch_row_metal,exceptions,8
+sketch_row_metal,hold_slack_ns,0.012511
+sketch_row_metal,max_delays_ns,19.8
+sketch_row_metal,period_ns,0.8
+sketch_row_metal,power_mw,87.0907
+sketch_row_metal,setup_slack_ns,0.073363
+sketch_row_metal,synth_cells,46220
+sketch_row_metal,timed_endpoints,37394
+sketch_row_metal,wire_length_um,371817
 sketch_row_spare,bench_cycles,3007
 sketch_row_spare,cell_area_um2,8163.3
 sketch_row_spare,core_area_um2,17500.8

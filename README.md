@@ -10,34 +10,47 @@ partition, `sketch_row`, 35 SRAM macros and a thermal and voltage sensor macro. 
 
 ![Top level after routing](doc/images/top_route.png)
 
-The picture is the routed top of release 1.1 (the ECO layout of runs r16 and r18, identical in their DEFs): the
-four partitions as blocks in R0, MY, MX and R180, the sensor at the centre, the candidate SRAMs north of it, and
-the spine's logic and power grid between them.
+The picture is the routed top of release 1.2 (the metal-only ECO layout of run r19): the four partitions as blocks
+in R0, MY, MX and R180, the sensor at the centre, the candidate SRAMs north of it, and the spine's logic, spare
+islands and power grid between them.
 
-**Release 1.1: one register ring through all 16 instances, as a functional ECO of release 1.0.** The ring
-header's hop field grows from 3 to 7 bits and the register address shrinks from 12 to 8 bits, so one chain of up
-to 128 nodes (25 instances) gives each node exactly one hop value, and the chip's 16 instances (80 nodes) share
-one ring controller. The seeds move from 0x100 + i to 0x80 + i; the other registers keep their addresses. The
-change touches only the ring node and ships as a patch in `eco/` (RTL, benches and the chained-ring bench),
-applied by scripted ECO stages to the routed release 1.0 databases of both levels, whose RTL (`rtl/`, locked) and
-scripts are unchanged, so `make` still builds release 1.0. The release run r18 ran `make signoff` once from a clean checkout of the release commit `9562ef0`: it rebuilt
-the release 1.0 layouts (identical to r14's), applied the ECO to both levels, and gave SIGNOFF PASS in the whole
-sign-off of the partition ECO (29 checks passed) and then of the top ECO (30 checks passed, `frozen`, `goals` and
-`levels` included), and every own check of the ECO layouts passed, the chained-ring run and the flat budget
-verdict among them. `signoff/pending` is empty. The release notes are in
-`doc/release.rst`, the ring change in the interface description (section Register ring) and the specification
-(section Register ring), and the ECO runs in `runs/r16_ring_eco.rst`.
+**Release 1.2, in progress: spare cells at both levels, and the single-instance ring reset fixed in metal only.**
+The base layers of release 1.2, the spare base, are release 1.1's logic with a REVISION register at every node
+(top 0x04, rows 0x06, reading 0x12 in [15:8] and the metal revision in [3:0]) and islands of spare cells (NAND2,
+NOR2, inverter, buffer, AOI21, OAI21, XNOR2, AO22 and a `core_clk` scan flip-flop each, two `ring_clk` scan
+flip-flops beside each ring node), 24 in the partition and 31 at the top, so that every standard cell lies within
+30 um of a complete island. It is an all-layer ECO of the release 1.1 databases (`eco/spare/`). On those base
+layers, the ring nodes now resynchronise on their own after a reset of their instance, taking no word as a header
+and forwarding nothing until the ring has been idle at their input (design review E1), and they answer code 5
+after a ring reset and drive `ring_out_valid` from its register alone (review R3 and R5). That change and metal
+revision 1 are made in metal alone on the spare base's spares (`eco/metal/`, `scripts/metal_eco.py`): no cell
+is added, removed, resized or moved, and the fill stays. In the development build (run r19) both levels of the
+spare base and of release 1.2 gave SIGNOFF PASS, and the own checks of both passed, the spare reach check and the
+chained-ring reset case among them. **The release run, one `make signoff` from a clean checkout of a release
+commit, has not been made, so release 1.2 is not released yet.** Figures below marked r19 come from commit
+`b24c085` (the spare base, release 1.2 and their whole sign-offs, partly built at the commits before it, whose layout inputs it keeps). The release notes are in `doc/release.rst`.
 
-Release 1.0 (commit `9bb2dca`, release run r14) was signed off at both levels; RTL freeze is at commit `79d9eb4`
-(see the specification, section RTL freeze).
+Release 1.1 (commit `9562ef0`, release run r18) is the released design: one register ring through all 16
+instances, as a functional ECO of release 1.0. Release 1.0 (commit `9bb2dca`, release run r14) was signed off at
+both levels; RTL freeze is at commit `79d9eb4` (see the specification, section RTL freeze). `make` still builds
+release 1.0, and `make signoff` checks that releases 1.0 and 1.1 rebuild to their released final DEFs.
 
 ## Targets and results
 
 Figures are from the release run r18 (commit `9562ef0`) unless the run column names another; the figures that
-release 1.1 did not move are those of release 1.0.
+release 1.1 did not move are those of release 1.0. The rows for release 1.2 come from the development build's run
+r19.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
+| Spare reach | every standard cell within 30 um (Manhattan) of a complete island | worst 26.4 um (partition, 24 islands), 26.9 um (top, 31 islands); fails with the central island removed | spare reach check, r19 |
+| Ring-domain spares beside the ring node | at least two within 20 um | two at 1.6 and 1.9 um (partition), 0.7 and 1.3 um (top) | spare reach check, r19 |
+| E1 fixed in metal only | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0 at both levels, `frozen` with `base_layers` passed; nets rerouted 19 (partition) and 52 (top) | r19 |
+| Single-instance ring reset | no node acts on a passing word; every frame taken by its node after the reset | chains of 3 and 16 with instance 1 reset at every word pair of a gapless stream: 0 mismatches; the same case fails on release 1.1's node | chained ring, r19 |
+| Spare base slack, routed | met | partition +73.4 ps setup at SS, +13.5 ps hold at FF; top +26.2 and +8.0 | r19 |
+| Release 1.2 slack, routed | met | partition +73.4 and +12.5 ps; top +28.2 and +8.0 ps | r19 |
+| Mutants caught, release 1.2 | 26 of 30, and 14 of 20 in control | partition 30 and 17, top 27 and 16 | r19 |
+| Coverage, release 1.2 | 90% each | partition 99.0% and 97.9%, top 99.9% and 99.2% | r19 |
 | One ring through all 16 instances | each of 80 nodes at exactly one hop | 16 patched tops in one ring: every hop 0 to 79 taken by its node alone, 80 to 127 untaken; fails on release 1.0 | chained ring, r18 |
 | Longest chain | state it | 128 nodes (25 instances) | interface description |
 | Sustained events | 2 per cycle, no loss | 2.000 per cycle, 0 lost | bench workload, r18 |
@@ -69,10 +82,27 @@ bench check read from the workload run.
 
 Nothing stands in `signoff/pending`. These items are open or listed as weaknesses:
 
-- A ring reset of one instance alone while frames pass can make its nodes take passing words as headers, since a
-  node restarts its word count only on an idle cycle, so every `ring_rst_n` of the chain must come from one source,
-  with the ring idle from the reset until the third ring clock edge after it (design review E1). A controller
-  written for release 1.0 cannot drive a 1.1 chain, and the ID registers do not tell the releases apart (E5).
+- Release 1.2 has no release run yet: `make signoff` has not been run from a clean checkout of a release
+  commit, so its figures come from the development build (r19), and the release notes hold no release commit.
+- Three goals of release 1.2 were missed at the first runs and set again from them, each with its reason in the
+  configuration (release notes, section Frozen figures against their goals): the spare base's cells added,
+  cells removed and nets rerouted at both levels, since the island plan needs more islands than the estimate
+  and the REVISION patch replaces the read multiplexer's cones of 8 bits (437 cells in the partition, 144 at the
+  top), and the top's nets rerouted in metal (52 against 40). A REVISION patch found as the metal-only ECO finds
+  its patches would need a few cells.
+- At the top, links between two spares may reach 45 um, since release 1.1's ring node cells stand up to 69 um
+  apart; every spare stays within 30 um of the layout cells that it joins.
+- The ring recovery that release 1.2 gives the controller (go back to the frame whose outcome was lost, one
+  CONTROL write in flight) is modelled by the chained-ring bench's controller, not by any design. After a reset
+  of one instance each of its five nodes answers code 5, so on the chain of 16 each reset cost 2 to 5 go-backs
+  and 66 to 768 frames sent again. The minimum `ring_rst_n` width of two ring cycles (review R8) is a rule that
+  no bench checks, and the chained-ring bench resets instance 1 only (the review's own bench reset the first and
+  the last instance too).
+- The top's `contention` run with seed 8 fails in one of the simulator's modes on every release, 1.1 included,
+  and passes in the build that the sign-off uses; the top's `one_flow` run loses probes from an unknown start in
+  the simulator's four-state mode.
+- A controller written for release 1.0 cannot drive a 1.1 or 1.2 chain. From release 1.2 REVISION tells the
+  releases apart (design review E5, closed), and a 1.0 or 1.1 block answers its address with code 3.
 - In shift mode the partition ECO leaves 60% of the period outside its ring outputs, where release 1.0 left 50%,
   because the specification's limits give the top's ring outputs half the shift period outside and `u_row3`'s
   ring outputs drive them. This is the one budget that release 1.1 changes; every other group is kept by the top.
@@ -88,10 +118,12 @@ Nothing stands in `signoff/pending`. These items are open or listed as weaknesse
   table's walk window; `test_mode` at 1 corrupts pending entries, because the clock gates then also open their
   load enables, and the benches hold it only around a reset; no capture mode (`test_mode` 1, `scan_en` 0) is
   timed; the directed runs draw keys from 64 values; the probe pass takes up to one probe in eight from sampled
-  probes; the chained-ring bench holds every core idle and draws no refusal code; the top's testbench runs take
-  about 60 s in all against the sign-off's 40 s guide.
-- The ECO patch is found by random simulation of the released and patched netlists over 1,024 states, not by a
-  proof; the `equiv` check of each ECO level then proves the final netlist equal to the patched RTL's synthesis.
+  probes; release 1.1's chained-ring bench holds every core idle (release 1.2's draws every refusal code across
+  an instance boundary); the top's testbench runs take about 60 s in all against the sign-off's 40 s guide.
+- The patches of release 1.1 and of the spare base are found by random simulation of the released and patched
+  netlists (1,024 states, and 40 rounds of them for REVISION), not by a proof; the metal-only patch is proved
+  formally before it is written. The `equiv` check of each ECO level proves the final netlist equal to the
+  patched RTL's synthesis.
 - The scan input check, which proves the top's func-mode false path on the rows' core chain inputs, follows
   scan enables only through buffers and inverters, so a scan enable through other logic fails it rather than
   being evaluated.
@@ -111,18 +143,18 @@ The test command, which CI runs, is
 
     make -j 4 ci
 
-It runs the sign-off command's function checks (design description, bench, coverage and mutants) of both ECO
-levels on the patched RTL, the four-state check of the patched RTL, the chained-ring run with its failing run on
-release 1.0, the ECO patch of both levels from their two syntheses, the reference model's tests, the partition
-from RTL through placement with its floorplan and scan check, the equivalence proof of the placed partition
-against its RTL, the top placed against the routed partition's views with its floorplan check (also run on a bad
-floorplan, which it must fail), the sensor's views against its data sheet, the early constraint checks of both
-levels on their placements, and the flat budget verdict on a case that it must fail. Release 1.0's function and
-four-state checks are left out, since they ran at its release on the RTL that `rtl/` now holds locked. The
-function checks run beside the layout flow on every core of the machine (`SIGNOFF_CORES`, `nproc` by default),
-while the layout flow keeps four threads so that its results repeat. On a clean clone of commit `24694d3` (the
-release 1.1 code, with documents after it), on the machine's 15 cores, `.ci/run` passed in 747 s (12 minutes),
-most of them in the top's mutant runs, while the own checks of the release run r18 shared the machine.
+It runs the sign-off command's function checks (design description, bench, coverage and mutants) of both levels
+of release 1.2 on its patched RTL, the four-state check of that RTL, the chained-ring runs of releases 1.1 and
+1.2 with the reset case that must fail on the spare base's ring node, the REVISION patch of both spare base
+levels and the ring patch of both release 1.1 levels from their syntheses, the reference model's tests, the
+partition from RTL through placement with its floorplan and scan check, the equivalence proof of the placed
+partition against its RTL, the top placed against the routed partition's views with its floorplan check (also run
+on a bad floorplan, which it must fail), the sensor's views against its data sheet, the early constraint checks of
+both levels on their placements, and the flat budget verdict on a case that it must fail. The function and
+four-state checks of releases 1.0 and 1.1 and of the spare base are left out, since they ran at their sign-off on
+RTL that `rtl/` and the patches now hold. The function checks run beside the layout flow on every core of the
+machine (`SIGNOFF_CORES`, `nproc` by default), while the layout flow keeps four threads so that its results
+repeat. On a clean clone of commit `6234cf7`, `.ci/run` passed in 31 minutes with the sign-off command held to 4 cores (`SIGNOFF_CORES=4`, `CI_JOBS=3`) while the top's whole sign-off of release 1.2 shared the machine, so it took longer than CI's own run on every core would. The CI of release 1.1 took 12 minutes.
 
 Each of the project's own checks was seen to fail on a bad input once, as run record r09 shows, and its `test-*`
 target repeats that run.
@@ -133,37 +165,38 @@ The design is signed off by
 
     make signoff
 
-It builds release 1.0 of both levels from RTL to GDS with its views, checks that those layouts are release
-1.0's (their final DEFs against r14's digests), applies the ring ECO to the partition and then to the top
-(synthesis of the patched RTL, the patch, its placement and routing, fill, final reports, GDS and views, in
-`build/sketch_row_eco` and `build/occupancy_sampler_eco`), and then runs in sequence:
+It builds release 1.0 of both levels from RTL to GDS with its views, applies the release 1.1 ring ECO to the
+partition and then to the top, builds the spare base of both levels on the release 1.1 layouts (`build/LEVEL_spare`:
+the REVISION patch, the islands, routing, fill, final reports, GDS and views), and then release 1.2 on the spare
+base (`build/LEVEL_metal`: the metal-only patch, its rewiring and routing, GDS and views), the partition first each
+time. It then runs in sequence:
 
-1. the partition ECO's whole sign-off, into `build/signoff/sketch_row_eco`, where the top's `levels` check reads
-   it,
-2. the top ECO's whole sign-off, on the same GDS and RTL,
-3. the project's own checks of the ECO layouts: floorplan and scan-chain checks of both levels, scan shift
+1. the spare base's whole sign-off, the partition's into `build/signoff/sketch_row_spare`, where the top's
+   `levels` check reads it, then the top's,
+2. release 1.2's whole sign-off, the partition's and then the top's,
+3. the project's own checks of the spare base and of release 1.2: scan-chain checks of both levels, scan shift
    simulation through every chain, the four-state simulation of the patched RTL, flat timing with the verdict on
    every copy's budgets, clock slew at every pin of each clock tree at each corner and mode, interface skew, the
    routed-top geometry with utilization, channels and the SLVT share of both levels, the views, the scan input
-   check, and the chained-ring run.
+   check and the spare reach check of each, and then the floorplan checks, the check that releases 1.0 and 1.1
+   rebuilt to the final DEFs of their release runs r14 and r18, the reach check's failing case, and the
+   chained-ring runs of releases 1.1 and 1.2 with the reset case that must fail on the spare base's node.
 
 Every step runs even where an earlier one failed, except that nothing runs after a failed build. The last lines
-list each step's verdict, which `build/signoff/summary.tsv` also holds, and the target fails unless both levels
-give SIGNOFF PASS and every own check passes. In the release run r18, with the sign-off runs on the machine's
-15 cores and the layout flow on four threads, the release 1.0 builds took 9 minutes, the ECO of both levels with
-their views 7, the partition ECO's whole sign-off 15, the top ECO's 26 and the own checks 9, 66 minutes in all.
-`make handoff` then takes about 12 s. Set `SIGNOFF_CORES` for the sign-off runs,
+list each step's verdict, which `build/signoff/summary.tsv` also holds, and the target fails unless every level
+gives SIGNOFF PASS and every own check passes. No whole `make signoff` of release 1.2 has run yet. In run r19 the parts took, with other runs on the machine: the spare base of both levels about 6 minutes and release 1.2 about 13 from their inputs, the whole sign-offs of the spare base 18 minutes (partition) and 35 (top), those of release 1.2 17 and 37, and the own checks of both about 25 minutes; release 1.1's r18 gives 9 minutes for the release 1.0 builds and 7 for its ECO. In all, `make signoff` should take about two and a half hours on 15 cores. Set `SIGNOFF_CORES` for the sign-off runs,
 `SIGNOFF_FLAGS=--record` after a change that moves the recorded figures, and `SIGNOFF_LOCK` to a lock file when
 only one whole sign-off may run on the machine at a time. The sign-off configurations read the layouts under
-`build/`, so you must keep `BUILD` at its default (`build` may be a link). `make signoff-1.0` runs release 1.0's
-sign-off as it was released.
+`build/`, so you must keep `BUILD` at its default (`build` may be a link). `make signoff-1.1` and `make
+signoff-1.0` run the sign-off of releases 1.1 and 1.0 as they were released.
 
 ### Hand-off
 
     make handoff
 
-builds what is missing and writes release 1.1 to `build/handoff/`, from the ECO layouts, with a folder for each
-level and one for the sensor (`make handoff-1.0` writes release 1.0 from its own layouts):
+builds what is missing and writes release 1.2 to `build/handoff/`, from the metal-only ECO's layouts, with a
+folder for each level, one for the sensor and the hand-off notes (`make handoff-1.1` and `make handoff-1.0` write
+the earlier releases from their own layouts):
 
 | Files | Contents |
 |---|---|
@@ -172,6 +205,7 @@ level and one for the sensor (`make handoff-1.0` writes release 1.0 from its own
 | `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` | parasitics of each corner |
 | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints of each mode, as plain SDC written from the final layout |
 | `pvt_sensor/` | the sensor's LEF, Liberty at ss, tt and ff, netlist stub and simulation model |
+| `NOTES.rst` | REVISION's value, each level's spare islands with their places and their free and used cells, and how to run the next metal-only change |
 | `manifest.tsv` | every file with its sha256 and size, the stage log that made it, the commit and the run name |
 
 The manifest refuses a checkout with local changes, because it names the commit. `HANDOFF_RUN` names the run
@@ -186,7 +220,13 @@ GDS), `make image-routed-occupancy_sampler`, `make flat-occupancy_sampler`, `mak
 and protocol models, outside CI). The whole sign-off of one level is `make signoff-LEVEL`, and of an ECO level
 `make signoff-LEVEL_eco`. `make eco-tree` writes the patched copy, `make ring-eco-LEVEL` runs a level's ECO to
 its final database, `make layout-LEVEL-eco` adds its GDS and views, `make ring-chain` runs the chained-ring bench,
-and `make eco-CHECK` runs one of the release's own checks on the ECO layouts. `make
+and `make eco-CHECK` runs one of the release's own checks on the ECO layouts. For release 1.2, `make spare-tree`
+and `make metal-tree` write the patched copies, `make layout-LEVEL-spare` and `make layout-LEVEL-metal` build a
+level's spare base and release 1.2, `make metal-patch-LEVEL` runs the metal-only patch alone, `make
+check-spares-LEVEL-spare` (or `-metal`) runs the reach check, `make spare-CHECK` and `make metal-CHECK` run one
+of the release's own checks on those layouts, `make ring-chain-1.2` runs the chained-ring reset case, and `make
+test-metal-eco-refuses` and `make test-check-spares` show the metal-only ECO and the reach check failing on bad
+cases. `make
 eco-budgets-trial` runs the top's budget repair on a copy of the routed top (`BUDGET_FROM`, `BUDGET_SPEF`), and
 `make eco-budgets-flat` times its result flat. `make test-flat-budgets`, part of CI, shows the flat budget
 verdict failing on a committed case.
@@ -201,7 +241,7 @@ Verilator, KLayout, rumur (for `make model`) and Python 3.11 with pytest. The AS
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, locked, one module per file; `rtl/lib/` holds the SRAM, clock gate and synchroniser wrappers |
-| `eco/` | the release 1.1 change as patches to a copy of `rtl/`, `tb/`, `model/` and `models/` |
+| `eco/` | the release 1.1 change as patches to a copy of `rtl/`, `tb/`, `model/` and `models/`; `eco/spare/` and `eco/metal/` hold those of the spare base and of release 1.2 |
 | `models/`, `views/` | simulation models of the macros, and the sensor's LEF, Liberty and netlist stub |
 | `tb/` | the self-checking testbenches of both levels and the four-state check, as in release 1.0 |
 | `model/` | reference model, pending-table queue model, Murphi models |
