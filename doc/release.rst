@@ -58,7 +58,9 @@ Status of release 1.2
 Both levels of the spare base and of release 1.2 were built and signed off in
 the development build (run r19). The release run, one ``make signoff`` from a
 clean checkout of the release commit, has not been made yet, so release 1.2
-has no release commit and is not released.
+has no release commit and is not released. From a clean clone of
+``a3fa73d``, ``make metal-layouts`` rebuilt every final DEF of the four
+levels identical to r19's.
 
 .. list-table::
    :header-rows: 1

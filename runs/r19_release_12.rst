@@ -119,6 +119,15 @@ groups within, closest ``u_row1`` broadcast 50.0% of 53%), clock slew,
 interface skew, the routed top's geometry, the views, the scan inputs and the
 four-state check. Every own check of release 1.2 passed as well: the same checks on its layouts (flat budgets again all within), the floorplan checks, releases 1.0 and 1.1 rebuilt to the final DEFs of r14 and r18, the chained-ring runs of releases 1.1 and 1.2 (3,335 frames on the chain of 3 and 8,012 on the chain of 16, 0 mismatches), the reset case failing on the spare base's node, and the metal-only ECO refusing a patch that needs more spares than the base has (24 connections out of reach).
 
+Rebuild from a clean clone
+--------------------------
+
+``make metal-layouts`` from a clean clone of ``a3fa73d`` into an empty build
+folder took 42 minutes on four threads. It rebuilt releases 1.0 and 1.1, the
+spare base and release 1.2 of both levels, and every final DEF came out
+identical to the development build's, byte for byte (the GDS files differ in
+their time stamps). No sign-off ran on that build.
+
 Not checked
 -----------
 
