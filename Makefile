@@ -207,8 +207,8 @@ include metal.mk
 include release.mk
 
 # Continuous integration: the function checks of both levels of release 1.2 on its patched RTL, the four-state check
-# of that RTL, the reference model's tests, the chained-ring runs of releases 1.1 and 1.2 with the failing reset case
-# on the spare base's ring node, the REVISION patch of both spare base levels and the ring patch of both release 1.1
+# of that RTL, the reference model's tests, the chained-ring runs of releases 1.1 and 1.2 (every reset case on the
+# chain of 3, instance 1 on the chain of 16) with the failing reset cases on the spare base's ring node, the REVISION patch of both spare base levels and the ring patch of both release 1.1
 # levels from their syntheses, the partition through placement with its floorplan and scan check and the
 # equivalence proof of its placed netlist, the top placed against the routed partition with its floorplan check, the
 # sensor's views, the early checks of both levels, and the flat budget verdict on its bad case. The function and
@@ -217,7 +217,7 @@ include release.mk
 # top's function checks take longest, so they start first.
 .PHONY: ci
 ci: function-occupancy_sampler_metal metal-xcheck-occupancy_sampler metal-xcheck-sketch_row model-tests \
-    check-views-sensor ring-chain ring-chain-1.2 test-ring-chain-1.2 $(ROW_SPARE)/patch/patch.tcl \
+    check-views-sensor ring-chain ring-chain-1.2-ci test-ring-chain-1.2 $(ROW_SPARE)/patch/patch.tcl \
     $(TOP_SPARE)/patch/patch.tcl $(ROW_ECO)/patch/patch.tcl $(TOP_ECO)/patch/patch.tcl \
     place-sketch_row check-floorplan-sketch_row equiv-sketch_row early-sketch_row \
     check-floorplan-occupancy_sampler test-check-top-floorplan early-occupancy_sampler function-sketch_row_metal \

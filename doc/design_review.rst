@@ -555,6 +555,8 @@ the state that replies report, and in one path that release 1.1's rule hid.
        release 1.0).
      - minor
      - ``ring_rst_n`` stays low for at least two ``ring_clk`` cycles.
-     - interface description; no bench checks the rule
+     - interface description; the chained-ring reset case holds resets
+       for exactly two ring cycles (``ring-chain-1.2``), and no bench
+       drives a shorter pulse
      - fixed by a rule
 

@@ -911,7 +911,9 @@ Known weaknesses
        ring is idle at its input, and its nodes then answer code 5
      - the controller must leave an idle cycle and send again from the frame
        whose outcome was lost; on the chain of 16 each such reset cost 2 to 5
-       go-backs in the bench
+       go-backs in the bench, and a reset of every instance together, after
+       which all 80 nodes answer code 5, cost up to 17 go-backs and 2,260
+       frames sent again
      - ``ring-chain-1.2``; design review R1 to R3
    * - A controller written for release 1.0 sends 1.0 headers
      - its frames reach other nodes of a 1.1 or 1.2 chain, writes among them;

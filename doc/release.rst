@@ -38,7 +38,10 @@ patches applied to copies of the RTL, benches and models:
    * - ``eco/metal/30_ring_reset_stream.patch``
      - a reset of the bench's own ring at every word of a streamed frame
    * - ``eco/metal/40_ring_reset_chain.patch``
-     - the chained-ring reset case on chains of 3 and 16 instances
+     - the chained-ring reset case on chains of 3 and 16 instances: the
+       first instance, instance 1 or the last reset alone, resets of the
+       minimum width, two resets back to back, and every instance reset
+       together
 
 The spare base is an all-layer ECO of the release 1.1 databases
 (``flow/LEVEL/eco_spare.tcl``). The REVISION read is patched in as release

@@ -95,9 +95,11 @@ Nothing stands in `signoff/pending`. These items are open or listed as weaknesse
 - The ring recovery that release 1.2 gives the controller (go back to the frame whose outcome was lost, one
   CONTROL write in flight) is modelled by the chained-ring bench's controller, not by any design. After a reset
   of one instance each of its five nodes answers code 5, so on the chain of 16 each reset cost 2 to 5 go-backs
-  and 66 to 768 frames sent again. The minimum `ring_rst_n` width of two ring cycles (review R8) is a rule that
-  no bench checks, and the chained-ring bench resets instance 1 only (the review's own bench reset the first and
-  the last instance too).
+  and 66 to 768 frames sent again. The chained-ring bench also resets the first and the last instance alone,
+  holds resets for exactly the minimum `ring_rst_n` width of two ring cycles, resets one instance twice back to
+  back and resets every instance together. After a reset of every instance all 80 nodes answer code 5, and on
+  the chain of 16 each such reset cost 6 to 17 go-backs and 754 to 2,260 frames sent again. No bench drives a
+  pulse shorter than two ring cycles (review R8), which is left to the rule.
 - The top's `contention` run with seed 8 fails in one of the simulator's modes on every release, 1.1 included,
   and passes in the build that the sign-off uses; the top's `one_flow` run loses probes from an unknown start in
   the simulator's four-state mode.
@@ -145,7 +147,8 @@ The test command, which CI runs, is
 
 It runs the sign-off command's function checks (design description, bench, coverage and mutants) of both levels
 of release 1.2 on its patched RTL, the four-state check of that RTL, the chained-ring runs of releases 1.1 and
-1.2 with the reset case that must fail on the spare base's ring node, the REVISION patch of both spare base
+1.2 (every reset case on the chain of 3, and instance 1 on the chain of 16) with the reset cases of the first
+instance, instance 1 and the last that must fail on the spare base's ring node, the REVISION patch of both spare base
 levels and the ring patch of both release 1.1 levels from their syntheses, the reference model's tests, the
 partition from RTL through placement with its floorplan and scan check, the equivalence proof of the placed
 partition against its RTL, the top placed against the routed partition's views with its floorplan check (also run
@@ -180,7 +183,8 @@ time. It then runs in sequence:
    routed-top geometry with utilization, channels and the SLVT share of both levels, the views, the scan input
    check and the spare reach check of each, and then the floorplan checks, the check that releases 1.0 and 1.1
    rebuilt to the final DEFs of their release runs r14 and r18, the reach check's failing case, and the
-   chained-ring runs of releases 1.1 and 1.2 with the reset case that must fail on the spare base's node.
+   chained-ring runs of releases 1.1 and 1.2 (every reset case on chains of 3 and 16) with the reset cases that
+   must fail on the spare base's node.
 
 Every step runs even where an earlier one failed, except that nothing runs after a failed build. The last lines
 list each step's verdict, which `build/signoff/summary.tsv` also holds, and the target fails unless every level
@@ -224,7 +228,7 @@ and `make eco-CHECK` runs one of the release's own checks on the ECO layouts. Fo
 and `make metal-tree` write the patched copies, `make layout-LEVEL-spare` and `make layout-LEVEL-metal` build a
 level's spare base and release 1.2, `make metal-patch-LEVEL` runs the metal-only patch alone, `make
 check-spares-LEVEL-spare` (or `-metal`) runs the reach check, `make spare-CHECK` and `make metal-CHECK` run one
-of the release's own checks on those layouts, `make ring-chain-1.2` runs the chained-ring reset case, and `make
+of the release's own checks on those layouts, `make ring-chain-1.2` runs every chained-ring reset case (`make ring-chain-1.2-ci` the shorter set of CI), and `make
 test-metal-eco-refuses` and `make test-check-spares` show the metal-only ECO and the reach check failing on bad
 cases. `make
 eco-budgets-trial` runs the top's budget repair on a copy of the routed top (`BUDGET_FROM`, `BUDGET_SPEF`), and
