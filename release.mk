@@ -105,6 +105,12 @@ $(eval $(call release_check_rules,metal,$(ROW_METAL),$(TOP_METAL),$(METAL)))
 check-release-1.1: $(ROW_ECO)/6_final.odb $(TOP_ECO)/6_final.odb
 	$(PYTHON) scripts/check_release_defs.py --digests runs/r18_defs.sha256 --build $(BUILD)
 
+# Release 1.2's spare base and metal-only layouts as they rebuild, against the final DEFs of its release run r20
+# (runs/r20_defs.sha256, as sha256sum wrote it in that run's build folder)
+.PHONY: check-release-1.2
+check-release-1.2: $(ROW_SPARE)/6_final.odb $(TOP_SPARE)/6_final.odb $(ROW_METAL)/6_final.odb $(TOP_METAL)/6_final.odb
+	$(PYTHON) scripts/check_release_defs.py --digests runs/r20_defs.sha256 --build $(BUILD)
+
 # Release 1.2: releases 1.0 and 1.1 rebuilt, the spare base and release 1.2 built, the whole sign-off of both levels
 # of the spare base and then of release 1.2, the spare base's own checks, and release 1.2's own checks with the
 # chained ring's reset case
@@ -112,7 +118,7 @@ check-release-1.1: $(ROW_ECO)/6_final.odb $(TOP_ECO)/6_final.odb
 spare-layouts: eco-layouts layout-sketch_row-spare layout-occupancy_sampler-spare
 metal-layouts: spare-layouts layout-sketch_row-metal layout-occupancy_sampler-metal
 
-OWN_RELEASE_CHECKS := check-release-1.0 check-release-1.1 check-floorplan-sketch_row check-floorplan-occupancy_sampler \
+OWN_RELEASE_CHECKS := check-release-1.0 check-release-1.1 check-release-1.2 check-floorplan-sketch_row check-floorplan-occupancy_sampler \
     check-views-sensor test-check-spares ring-chain ring-chain-1.2 test-ring-chain-1.2
 SIGNOFF_STEPS := layouts eco-layouts spare-layouts metal-layouts signoff-sketch_row_spare \
     signoff-occupancy_sampler_spare signoff-sketch_row_metal signoff-occupancy_sampler_metal \

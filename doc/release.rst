@@ -18,7 +18,8 @@ and the specification the spare mix and the metal-only flow (section Spare
 cells and metal revisions).
 
 Releases 1.0 and 1.1 still build as released, and ``make signoff`` checks
-their final DEFs against the release runs r14 and r18. The changes are
+their final DEFs against the release runs r14 and r18, and the spare base and
+release 1.2 against r20. The changes are
 patches applied to copies of the RTL, benches and models:
 
 .. list-table::
@@ -58,18 +59,20 @@ and the top is timed with the partition's new views.
 Status of release 1.2
 ---------------------
 
-Both levels of the spare base and of release 1.2 were built and signed off in
-the development build (run r19). The release run, one ``make signoff`` from a
-clean checkout of the release commit, has not been made yet, so release 1.2
-has no release commit and is not released. From a clean clone of
-``a3fa73d``, ``make metal-layouts`` rebuilt every final DEF of the four
-levels identical to r19's.
+Release 1.2 is the occupancy sampler at commit ``7384944``. Its release run
+r20, one ``make signoff`` from a clean checkout of that commit, gave SIGNOFF
+PASS at both levels of the spare base and of release 1.2, and every own
+check passed, the spare reach check and the chained-ring reset case among
+them. It rebuilt every final DEF of the development build's run r19, and
+every figure of its sign-off reports equals r19's, so the figures below hold
+for both runs. ``check-release-1.2`` compares later builds with r20's final
+DEFs.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Verdict in r19
+     - Verdict in r20
      - Passed
    * - ``sketch_row_spare``
      - SIGNOFF PASS
@@ -168,7 +171,7 @@ neighbours to clear its first pass's violations.
 Slack before and after
 ----------------------
 
-Sign-off slack in r19, setup at SS and hold at FF, in ps:
+Sign-off slack in r20, setup at SS and hold at FF, in ps:
 
 .. list-table::
    :header-rows: 1

@@ -222,3 +222,14 @@ SRAM views are estimates.
      - spare base: partition 891 added, 203 removed, top 627 added, 70 removed; release 1.2: none added, removed,
        resized or moved
      - 124.4 x 146.3 um, 335.2 x 307.5 um
+   * - r20
+     - both
+     - make signoff from a clean checkout of the release 1.2 commit: releases 1.0 and 1.1, spare base and release
+       1.2 of both levels, SIGNOFF PASS at all four, own checks pass
+     - spare base +73.4 and +26.2; release 1.2 +73.4 and +28.2 (sign-off, SS)
+     - 0
+     - spare base +13.5 and +8.0; release 1.2 +12.5 and +8.0 (FF)
+     - 0 router violations
+     - 0
+     - as r19
+     - 124.4 x 146.3 um, 335.2 x 307.5 um

@@ -10,11 +10,13 @@ partition, `sketch_row`, 35 SRAM macros and a thermal and voltage sensor macro. 
 
 ![Top level after routing](doc/images/top_route.png)
 
-The picture is the routed top of release 1.2 (the metal-only ECO layout of run r19): the four partitions as blocks
+The picture is the routed top of release 1.2 (the metal-only ECO layout of run r19, which the release run r20
+rebuilt byte for byte): the four partitions as blocks
 in R0, MY, MX and R180, the sensor at the centre, the candidate SRAMs north of it, and the spine's logic, spare
 islands and power grid between them.
 
-**Release 1.2, in progress: spare cells at both levels, and the single-instance ring reset fixed in metal only.**
+**Release 1.2 (commit `7384944`, release run r20): spare cells at both levels, and the single-instance ring
+reset fixed in metal only.**
 The base layers of release 1.2, the spare base, are release 1.1's logic with a REVISION register at every node
 (top 0x04, rows 0x06, reading 0x12 in [15:8] and the metal revision in [3:0]) and islands of spare cells (NAND2,
 NOR2, inverter, buffer, AOI21, OAI21, XNOR2, AO22 and a `core_clk` scan flip-flop each, two `ring_clk` scan
@@ -24,33 +26,34 @@ layers, the ring nodes now resynchronise on their own after a reset of their ins
 and forwarding nothing until the ring has been idle at their input (design review E1), and they answer code 5
 after a ring reset and drive `ring_out_valid` from its register alone (review R3 and R5). That change and metal
 revision 1 are made in metal alone on the spare base's spares (`eco/metal/`, `scripts/metal_eco.py`): no cell
-is added, removed, resized or moved, and the fill stays. In the development build (run r19) both levels of the
-spare base and of release 1.2 gave SIGNOFF PASS, and the own checks of both passed, the spare reach check and the
-chained-ring reset case among them. **The release run, one `make signoff` from a clean checkout of a release
-commit, has not been made, so release 1.2 is not released yet.** Figures below marked r19 come from commit
-`b24c085` (the spare base, release 1.2 and their whole sign-offs, partly built at the commits before it, whose layout inputs it keeps). The release notes are in `doc/release.rst`.
+is added, removed, resized or moved, and the fill stays. The release run r20, one `make signoff` from a clean
+checkout of commit `7384944`, gave SIGNOFF PASS at both levels of the spare base and of release 1.2, and every
+own check passed, the spare reach check and the chained-ring reset case among them. It rebuilt the final DEFs of
+the development build's run r19 (code of commit `b24c085`) byte for byte, and its sign-off figures equal r19's.
+The release notes are in `doc/release.rst`.
 
-Release 1.1 (commit `9562ef0`, release run r18) is the released design: one register ring through all 16
-instances, as a functional ECO of release 1.0. Release 1.0 (commit `9bb2dca`, release run r14) was signed off at
+Release 1.1 (commit `9562ef0`, release run r18) put one register ring through all 16 instances, as a
+functional ECO of release 1.0. Release 1.0 (commit `9bb2dca`, release run r14) was signed off at
 both levels; RTL freeze is at commit `79d9eb4` (see the specification, section RTL freeze). `make` still builds
-release 1.0, and `make signoff` checks that releases 1.0 and 1.1 rebuild to their released final DEFs.
+release 1.0, and `make signoff` checks that releases 1.0, 1.1 and 1.2 rebuild to their released final DEFs.
 
 ## Targets and results
 
-Figures are from the release run r18 (commit `9562ef0`) unless the run column names another; the figures that
-release 1.1 did not move are those of release 1.0. The rows for release 1.2 come from the development build's run
-r19.
+The rows for release 1.2 come from its release run r20 (commit `7384944`), and the other rows from release 1.1's
+release run r18 (commit `9562ef0`), whose figures release 1.2 did not move unless its rows say so. The figures
+that release 1.1 did not move are those of release 1.0.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Spare reach | every standard cell within 30 um (Manhattan) of a complete island | worst 26.4 um (partition, 24 islands), 26.9 um (top, 31 islands); fails with the central island removed | spare reach check, r19 |
-| Ring-domain spares beside the ring node | at least two within 20 um | two at 1.6 and 1.9 um (partition), 0.7 and 1.3 um (top) | spare reach check, r19 |
-| E1 fixed in metal only | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0 at both levels, `frozen` with `base_layers` passed; nets rerouted 19 (partition) and 52 (top) | r19 |
-| Single-instance ring reset | no node acts on a passing word; every frame taken by its node after the reset | chains of 3 and 16 with instance 1 reset at every word pair of a gapless stream: 0 mismatches; the same case fails on release 1.1's node | chained ring, r19 |
-| Spare base slack, routed | met | partition +73.4 ps setup at SS, +13.5 ps hold at FF; top +26.2 and +8.0 | r19 |
-| Release 1.2 slack, routed | met | partition +73.4 and +12.5 ps; top +28.2 and +8.0 ps | r19 |
-| Mutants caught, release 1.2 | 26 of 30, and 14 of 20 in control | partition 30 and 17, top 27 and 16 | r19 |
-| Coverage, release 1.2 | 90% each | partition 99.0% and 97.9%, top 99.9% and 99.2% | r19 |
+| Spare reach | every standard cell within 30 um (Manhattan) of a complete island | worst 26.4 um (partition, 24 islands), 26.9 um (top, 31 islands); fails with the central island removed | spare reach check, r20 |
+| Ring-domain spares beside the ring node | at least two within 20 um | two at 1.6 and 1.9 um (partition), 0.7 and 1.3 um (top) | spare reach check, r20 |
+| E1 fixed in metal only | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0 at both levels, `frozen` with `base_layers` passed; nets rerouted 19 (partition) and 52 (top) | r20 |
+| Single-instance ring reset | no node acts on a passing word; every frame taken by its node after the reset | chains of 3 and 16 with instance 1 reset at every word pair of a gapless stream: 0 mismatches; the same case fails on release 1.1's node | chained ring, r20 |
+| Other ring resets | as above | the first and the last instance reset alone, resets of the two-cycle minimum width, two resets back to back and every instance reset together, on chains of 3 and 16: 0 mismatches; the first and last instance cases fail on release 1.1's node | chained ring, development build after r20 (run record r20) |
+| Spare base slack, routed | met | partition +73.4 ps setup at SS, +13.5 ps hold at FF; top +26.2 and +8.0 | r20 |
+| Release 1.2 slack, routed | met | partition +73.4 and +12.5 ps; top +28.2 and +8.0 ps | r20 |
+| Mutants caught, release 1.2 | 26 of 30, and 14 of 20 in control | partition 30 and 17, top 27 and 16 | r20 |
+| Coverage, release 1.2 | 90% each | partition 99.0% and 97.9%, top 99.9% and 99.2% | r20 |
 | One ring through all 16 instances | each of 80 nodes at exactly one hop | 16 patched tops in one ring: every hop 0 to 79 taken by its node alone, 80 to 127 untaken; fails on release 1.0 | chained ring, r18 |
 | Longest chain | state it | 128 nodes (25 instances) | interface description |
 | Sustained events | 2 per cycle, no loss | 2.000 per cycle, 0 lost | bench workload, r18 |
@@ -82,8 +85,6 @@ bench check read from the workload run.
 
 Nothing stands in `signoff/pending`. These items are open or listed as weaknesses:
 
-- Release 1.2 has no release run yet: `make signoff` has not been run from a clean checkout of a release
-  commit, so its figures come from the development build (r19), and the release notes hold no release commit.
 - Three goals of release 1.2 were missed at the first runs and set again from them, each with its reason in the
   configuration (release notes, section Frozen figures against their goals): the spare base's cells added,
   cells removed and nets rerouted at both levels, since the island plan needs more islands than the estimate
@@ -181,14 +182,18 @@ time. It then runs in sequence:
    simulation through every chain, the four-state simulation of the patched RTL, flat timing with the verdict on
    every copy's budgets, clock slew at every pin of each clock tree at each corner and mode, interface skew, the
    routed-top geometry with utilization, channels and the SLVT share of both levels, the views, the scan input
-   check and the spare reach check of each, and then the floorplan checks, the check that releases 1.0 and 1.1
-   rebuilt to the final DEFs of their release runs r14 and r18, the reach check's failing case, and the
+   check and the spare reach check of each, and then the floorplan checks, the check that releases 1.0, 1.1 and 1.2
+   rebuilt to the final DEFs of their release runs r14, r18 and r20, the reach check's failing case, and the
    chained-ring runs of releases 1.1 and 1.2 (every reset case on chains of 3 and 16) with the reset cases that
    must fail on the spare base's node.
 
 Every step runs even where an earlier one failed, except that nothing runs after a failed build. The last lines
 list each step's verdict, which `build/signoff/summary.tsv` also holds, and the target fails unless every level
-gives SIGNOFF PASS and every own check passes. No whole `make signoff` of release 1.2 has run yet. In run r19 the parts took, with other runs on the machine: the spare base of both levels about 6 minutes and release 1.2 about 13 from their inputs, the whole sign-offs of the spare base 18 minutes (partition) and 35 (top), those of release 1.2 17 and 37, and the own checks of both about 25 minutes; release 1.1's r18 gives 9 minutes for the release 1.0 builds and 7 for its ECO. In all, `make signoff` should take about two and a half hours on 15 cores. Set `SIGNOFF_CORES` for the sign-off runs,
+gives SIGNOFF PASS and every own check passes. In the release run r20, on 15 cores, `make signoff` took 2 h 54 min:
+10 minutes for the release 1.0 builds, 8 for the release 1.1 ECO, 13 for the spare base and 17 for release 1.2,
+19 and 34 minutes for the whole sign-offs of the spare base (partition, then top), 20 and 33 for those of release
+1.2, and 19 for the own checks. The chained-ring cases added after r20 add about 5 minutes. Set `SIGNOFF_CORES`
+for the sign-off runs,
 `SIGNOFF_FLAGS=--record` after a change that moves the recorded figures, and `SIGNOFF_LOCK` to a lock file when
 only one whole sign-off may run on the machine at a time. The sign-off configurations read the layouts under
 `build/`, so you must keep `BUILD` at its default (`build` may be a link). `make signoff-1.1` and `make
