@@ -158,7 +158,8 @@ both levels on their placements, and the flat budget verdict on a case that it m
 four-state checks of releases 1.0 and 1.1 and of the spare base are left out, since they ran at their sign-off on
 RTL that `rtl/` and the patches now hold. The function checks run beside the layout flow on every core of the
 machine (`SIGNOFF_CORES`, `nproc` by default), while the layout flow keeps four threads so that its results
-repeat. On a clean clone of commit `6234cf7`, `.ci/run` passed in 31 minutes with the sign-off command held to 4 cores (`SIGNOFF_CORES=4`, `CI_JOBS=3`) while the top's whole sign-off of release 1.2 shared the machine, so it took longer than CI's own run on every core would. The CI of release 1.1 took 12 minutes.
+repeat. On a clean clone of commit `de5d420`, `.ci/run` passed in 16 minutes (987 s) on the machine's 15 cores with
+nothing else running. The CI of release 1.1 took 12 minutes.
 
 Each of the project's own checks was seen to fail on a bad input once, as run record r09 shows, and its `test-*`
 target repeats that run.
