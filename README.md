@@ -184,7 +184,8 @@ time. It then runs in sequence:
    every copy's budgets, clock slew at every pin of each clock tree at each corner and mode, interface skew, the
    routed-top geometry with utilization, channels and the SLVT share of both levels, the views, the scan input
    check and the spare reach check of each, and then the floorplan checks, the check that releases 1.0, 1.1 and 1.2
-   rebuilt to the final DEFs of their release runs r14, r18 and r20, the reach check's failing case, and the
+   rebuilt to the final DEFs of their release runs r14, r18 and r20, the failing cases of the reach check and
+   of the metal-only ECO (a patch that needs more spares than are within reach), and the
    chained-ring runs of releases 1.1 and 1.2 (every reset case on chains of 3 and 16) with the reset cases that
    must fail on the spare base's node.
 
@@ -193,8 +194,8 @@ list each step's verdict, which `build/signoff/summary.tsv` also holds, and the 
 gives SIGNOFF PASS and every own check passes. In the release run r20, on 15 cores, `make signoff` took 2 h 54 min:
 10 minutes for the release 1.0 builds, 8 for the release 1.1 ECO, 13 for the spare base and 17 for release 1.2,
 19 and 34 minutes for the whole sign-offs of the spare base (partition, then top), 20 and 33 for those of release
-1.2, and 19 for the own checks. The chained-ring cases added after r20 add about 5 minutes. Set `SIGNOFF_CORES`
-for the sign-off runs,
+1.2, and 19 for the own checks. The chained-ring cases and the metal-only ECO's failing case, added after r20,
+add about 5 and 11 minutes. Set `SIGNOFF_CORES` for the sign-off runs,
 `SIGNOFF_FLAGS=--record` after a change that moves the recorded figures, and `SIGNOFF_LOCK` to a lock file when
 only one whole sign-off may run on the machine at a time. The sign-off configurations read the layouts under
 `build/`, so you must keep `BUILD` at its default (`build` may be a link). `make signoff-1.1` and `make
