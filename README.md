@@ -11,13 +11,11 @@ partition, `sketch_row`, 35 SRAM macros and a thermal and voltage sensor macro. 
 ![Top level after routing](doc/images/top_route.png)
 
 The picture is the routed top of release 1.2 (the metal-only ECO layout of run r19, which the release run r20
-rebuilt byte for byte): the four partitions as blocks
-in R0, MY, MX and R180, the sensor at the centre, the candidate SRAMs north of it, and the spine's logic, spare
-islands and power grid between them.
+rebuilt byte for byte): the four partitions as blocks in R0, MY, MX and R180, the sensor at the centre, the
+candidate SRAMs north of it, and the spine's logic, spare islands and power grid between them.
 
 **Release 1.2 (commit `7384944`, release run r20): spare cells at both levels, and the single-instance ring
-reset fixed in metal only.**
-The base layers of release 1.2, the spare base, are release 1.1's logic with a REVISION register at every node
+reset fixed in metal only.** The base layers of release 1.2, the spare base, are release 1.1's logic with a REVISION register at every node
 (top 0x04, rows 0x06, reading 0x12 in [15:8] and the metal revision in [3:0]) and islands of spare cells (NAND2,
 NOR2, inverter, buffer, AOI21, OAI21, XNOR2, AO22 and a `core_clk` scan flip-flop each, two `ring_clk` scan
 flip-flops beside each ring node), 24 in the partition and 31 at the top, so that every standard cell lies within
