@@ -207,6 +207,9 @@ include tools/bench_modes.mk
 # Speed-grade trial of release 1.2 at another core period, through global route
 include trial.mk
 
+# Release 1.3, the 750 ps speed grade
+include r13.mk
+
 # Wrong steps of the lookup window's count against the top's walk_races run
 include walk_window.mk
 
