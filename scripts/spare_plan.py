@@ -38,8 +38,11 @@ BIN = 1.0
 
 
 class Layout:
-    def __init__(self, def_path, masters):
+    def __init__(self, def_path, masters, unfilled=False):
         self.rows = {}
+        segments = {}
+        blocked = []
+        footprints = []
         self.cells = []
         self.free = {}
         self.node = []
@@ -55,6 +58,10 @@ class Layout:
                 y = int(words[4])
                 self.rows[y] = {"x": int(words[3]), "orient": words[5], "count": int(words[7]),
                                 "step": int(words[11])}
+                segments.setdefault(y, []).append((int(words[3]), int(words[3]) + int(words[7]) * int(words[11])))
+            elif words[:2] == ["-", "PLACEMENT"] and "RECT" in words:
+                values = [int(value) for value in re.findall(r"-?\d+", line.split("RECT", 1)[1])]
+                blocked.append(tuple(values[:4]))
             elif words[0] == "-" and ("PLACED" in words or "FIXED" in words):
                 at = words.index("PLACED") if "PLACED" in words else words.index("FIXED")
                 name, master = words[1].replace("\\", ""), words[2]
@@ -63,6 +70,9 @@ class Layout:
                 info = masters.get(master)
                 if info is None:
                     sys.exit(f"spare_plan: no LEF for {master}")
+                orient = words[at + 5] if len(words) > at + 5 else "N"
+                size = info.size if orient in ("N", "S", "FN", "FS") else info.size[::-1]
+                footprints.append((x, y, x + round(size[0] * self.units), y + round(size[1] * self.units)))
                 if not re.search(r"_ASAP7_75t_(R|L|SL)$", master):
                     continue
                 width = round(info.size[0] * self.units)
@@ -74,6 +84,27 @@ class Layout:
         if not self.rows:
             sys.exit("spare_plan: no rows in the DEF")
         self.height = round(masters[TIE_MASTER].size[1] * self.units)
+
+        # Without fill, the free spans are the rows less every placed cell, macro and placement blockage
+        if unfilled:
+            fillers = {}
+            height = self.height
+            for y, pieces in segments.items():
+                spans = [list(piece) for piece in pieces]
+                for x0, y0, x1, y1 in footprints + blocked:
+                    if y0 >= y + height or y1 <= y:
+                        continue
+                    cut = []
+                    for start, end in spans:
+                        if x1 <= start or x0 >= end:
+                            cut.append([start, end])
+                            continue
+                        if x0 > start:
+                            cut.append([start, x0])
+                        if x1 < end:
+                            cut.append([x1, end])
+                    spans = cut
+                fillers[y] = [tuple(span) for span in spans if span[1] > span[0]]
 
         # Merge each row's fillers into free spans
         for y, spans in fillers.items():
@@ -151,6 +182,8 @@ def main():
     parser.add_argument("--reach", type=float, default=27.0, help="aimed distance from a cell to an island centre")
     parser.add_argument("--ring-reach", type=float, default=12.0,
                         help="aimed distance from the ring flops to the ring node's flop centroid")
+    parser.add_argument("--unfilled", action="store_true",
+                        help="the DEF is a placement without fill: take the free sites as the rows less the cells")
     parser.add_argument("--out", required=True, help="plan for the layout stage (Tcl)")
     parser.add_argument("--report", required=True, help="table of islands and reach")
     args = parser.parse_args()
@@ -159,7 +192,7 @@ def main():
     masters, _ = read_lef(args.lef)
     widths = {}
     print(f"spare_plan: reading {args.def_file}")
-    layout = Layout(args.def_file, masters)
+    layout = Layout(args.def_file, masters, args.unfilled)
     units = layout.units
     for _, master, _ in RING_MIX + [(None, TIE_MASTER, 1)]:
         widths[master] = round(masters[master].size[0] * units)
