@@ -11,7 +11,8 @@ import sys
 import tomllib
 
 JUDGED = ["func_slow", "func_fast", "shift_slow", "shift_fast"]
-PERIODS = {"func": {"core_clk": 800.0, "ring_clk": 10000.0}, "shift": {"core_clk": 5000.0, "ring_clk": 5000.0}}
+# Periods in ps by mode and clock, read from the configuration
+PERIODS = {}
 SETUP_UNCERTAINTY = 24.0
 CLOCK_PORTS = {"core_clk", "ring_clk"}
 
@@ -46,6 +47,31 @@ def clock_of(group):
     return "ring_clk" if group.startswith("ring_") or group.endswith("[1]") else "core_clk"
 
 
+def clock_periods(config_path):
+    """Each mode's period of each clock in ps, from the [[timing.clock]] entries of the configuration and the
+    files that it includes, the first entry that names the clock in that mode counting."""
+    entries = []
+    pending = [pathlib.Path(config_path)]
+    while pending:
+        data = tomllib.loads(pending.pop(0).read_text())
+        entries += data.get("timing", {}).get("clock", [])
+        include = data.get("include", [])
+        pending += [pathlib.Path(name) for name in ([include] if isinstance(include, str) else include)]
+    periods = {}
+    for mode in ("func", "shift"):
+        for clock in sorted(CLOCK_PORTS):
+            for entry in entries:
+                names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
+                if "period_ns" not in entry or ("modes" in entry and mode not in entry["modes"]):
+                    continue
+                if any(fnmatch.fnmatchcase(clock, name) for name in names):
+                    periods.setdefault(mode, {})[clock] = 1000.0 * entry["period_ns"]
+                    break
+            else:
+                sys.exit(f"flat_report: no period of {clock} in {mode} mode in {config_path} or its includes")
+    return periods
+
+
 def port_budget(config, port, mode, direction):
     """The share of the period that the partition's configuration leaves outside, for the first entry that
     names the port in this mode."""
@@ -57,6 +83,18 @@ def port_budget(config, port, mode, direction):
         if key in entry and any(fnmatch.fnmatchcase(port, name) for name in names):
             return entry[key][1]
     return None
+
+
+def port_least(config, port, mode):
+    """The least share of the period that the partition's configuration counts on outside an input, for the
+    first entry that names the port in this mode, or 0."""
+    for entry in config.get("timing", {}).get("port", []):
+        names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
+        if "modes" in entry and mode not in entry["modes"]:
+            continue
+        if "input_pct" in entry and any(fnmatch.fnmatchcase(port, name) for name in names):
+            return entry["input_pct"][0]
+    return 0
 
 
 def means(registers):
@@ -105,7 +143,15 @@ def port_groups(session, mode, config):
         key = (row["copy"], group_of(port))
         entry = groups.setdefault(key, {"ports": 0, "setup": None, "hold": None, "used": None, "clock": None,
                                         "direction": row["direction"], "resets": True, "clocked": False,
-                                        "problems": [], "budget": port_budget(config, port, mode, row["direction"])})
+                                        "problems": [], "budget": port_budget(config, port, mode, row["direction"]),
+                                        "least": 0, "earliest": None})
+        if row["direction"] == "input":
+            entry["least"] = max(entry["least"], port_least(config, port, mode))
+            mean = clock_means.get((row["copy"], clock_of(group_of(port))))
+            arrival = number(row["arrival_min_ps"])
+            if mean is not None and arrival is not None:
+                earliest = arrival - mean
+                entry["earliest"] = earliest if entry["earliest"] is None else min(entry["earliest"], earliest)
         entry["ports"] += 1
         entry["resets"] = entry["resets"] and port in resets
         setup, hold = number(row["slack_max_ps"]), number(row["slack_min_ps"])
@@ -166,10 +212,15 @@ def main():
                         help="partition copies whose port groups are judged against their budgets")
     parser.add_argument("--expect-over", nargs="+", default=None, metavar="MODE:COPY:GROUP",
                         help="pass only if exactly these groups exceed their budgets and nothing else fails")
+    parser.add_argument("--expect-under", nargs="+", default=None, metavar="MODE:COPY:GROUP",
+                        help="pass only if exactly these groups arrive before their least budget and nothing else fails")
     args = parser.parse_args()
 
     folder = pathlib.Path(args.folder)
     config = tomllib.loads(pathlib.Path(args.limits).read_text())
+    PERIODS.update(clock_periods(args.limits))
+    print("flat_report: periods " + ", ".join(f"{mode} {clock} {period:g} ps" for mode, clocks in PERIODS.items()
+                                             for clock, period in clocks.items()))
     missing = [name for name in args.sessions if not (folder / name / "summary.tsv").is_file()]
     if missing:
         sys.exit(f"flat_report: FAIL, no session {', '.join(missing)} in {folder}")
@@ -221,6 +272,7 @@ def main():
     # Sum up each port group's slack and the time it uses outside the partition, and judge the use against the
     # budget for the copies named
     over = []
+    under = []
     for mode in sorted({name.split("_")[0] for name in args.sessions}):
         slow = folder / f"{mode}_slow"
         if not (slow / "ports.tsv").is_file():
@@ -251,16 +303,30 @@ def main():
                     failures.append(f"budget {mode} {copy} {group}: {reason}")
                 if reason and verdict != "fail":
                     notes.append(f"{copy} {group}: {reason}.")
+                if entry["least"] > 0:
+                    need = entry["least"] / 100 * period
+                    for corner, found in (("slow", entry["earliest"]), ("fast", fast.get((copy, group), {}).get("earliest"))):
+                        if found is None:
+                            failures.append(f"least budget {mode} {copy} {group}: no earliest arrival at {corner}")
+                        elif found < need:
+                            under.append(f"{mode}:{copy}:{group}")
+                            failures.append(f"under the least budget {mode} {copy} {group}: earliest {found:.1f} ps "
+                                            f"after the mean clock at {corner}, against {entry['least']:g}% "
+                                            f"({need:.1f} ps)")
+            fast_earliest = fast.get((copy, group), {}).get("earliest")
             rows.append([copy, group, entry["direction"], entry["ports"], fmt(entry["setup"]), fmt(entry["hold"]),
                          fmt(fast_hold), fmt(used), "-" if used is None else f"{100 * used / period:.1f}",
-                         "-" if entry["budget"] is None else f"{entry['budget']:g}", fmt(left), verdict])
+                         "-" if entry["budget"] is None else f"{entry['budget']:g}", fmt(left),
+                         fmt(fast_earliest) if entry["direction"] == "input" else "-",
+                         f"{entry['least']:g}" if entry["direction"] == "input" else "-", verdict])
         missing = [copy for copy in args.judge if copy not in {copy for copy, _ in groups}]
         for copy in missing:
             failures.append(f"budgets {mode}: no ports of {copy} in {slow.name}")
         title = f"Partition ports, {mode} mode"
         lines += [title, "-" * len(title), ""]
         lines += table(["Copy", "Group", "Direction", "Ports", "Setup SS (ps)", "Hold SS (ps)", "Hold FF (ps)",
-                        "Used outside (ps)", "Used (%)", "Budget (%)", "Left (ps)", "Verdict"], rows)
+                        "Used outside (ps)", "Used (%)", "Budget (%)", "Left (ps)", "Earliest FF (ps)", "Least (%)",
+                        "Verdict"], rows)
         if args.judge:
             summary = (f"Budgets in {mode} mode: {counts['pass']} groups within, {counts['fail']} failed, "
                        f"{counts['not judged']} not judged.")
@@ -278,6 +344,14 @@ def main():
     if args.expect_fail:
         print(f"flat_report: {'negative slack found, as expected' if failures else 'no negative slack, so the check is broken'}")
         sys.exit(0 if failures else 1)
+    if args.expect_under is not None:
+        others = len(failures) - len(under)
+        if sorted(set(under)) == sorted(args.expect_under) and not others:
+            print(f"flat_report: exactly {', '.join(sorted(set(under)))} under the least budget, as expected")
+            sys.exit(0)
+        print(f"flat_report: expected {', '.join(sorted(args.expect_under))} under the least budget, found "
+              f"{', '.join(sorted(set(under))) or 'none'} and {others} other failures, so the check is broken")
+        sys.exit(1)
     if args.expect_over is not None:
         others = len(failures) - len(over)
         if sorted(over) == sorted(args.expect_over) and not others:
