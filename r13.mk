@@ -64,7 +64,7 @@ endef
 define r13_plan_rules
 $(2)/plan/islands.tcl: $(2)/pre/4_place.odb scripts/spare_plan.py
 	@mkdir -p $(2)/plan $(2)/logs
-	$$(PYTHON) scripts/spare_plan.py --def $(2)/pre/4_place.def --lef $$(SC_LEF) $(4) --ring-node $(3) --out $$@ \
+	$$(PYTHON) scripts/spare_plan.py --def $(2)/pre/4_place.def --lef $$(SC_LEF) $(4) --ring-node $(3) --unfilled --out $$@ \
 	    --report $(2)/plan/islands.txt > $(2)/logs/plan.log || { tail -5 $(2)/logs/plan.log; exit 1; }
 	@grep "^spare_plan: [0-9]\|^worst reach\|^ring flops" $(2)/logs/plan.log
 endef
@@ -197,3 +197,13 @@ $(TOP_750)/reports/path_classes.rpt: $(TOP_750)/6_1_grt.odb $(FLOW)/common/path_
 
 .PHONY: path-classes-750
 path-classes-750: $(ROW_750)/reports/path_classes.rpt $(TOP_750)/reports/path_classes.rpt
+
+# Picture of the routed top
+.PHONY: image-routed-occupancy_sampler-750
+image-routed-occupancy_sampler-750: $(TOP_750)/route.png
+
+$(TOP_750)/route.png: $(TOP_750)/6_final.odb
+	@export ADDITIONAL_LEFS="$(occupancy_sampler_MACRO_LEFS) $(ROW_750)/views/sketch_row.lef" \
+	    IMAGE_DEF=$(TOP_750)/6_final.def IMAGE_FILE=$@ CONGESTION_FILE= IMAGE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen; \
+	timeout 600 openroad -gui -no_init $(FLOW)/common/image.tcl > $(TOP_750)/logs/image_route.log 2>&1 < /dev/null
+	@echo "picture: $@"

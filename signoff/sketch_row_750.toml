@@ -32,16 +32,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
-# Port budgets of the partition, rebudgeted once from flat timing of the routed top
+# Port budgets of the partition at 750 ps, set from flat timing of the first routed release 1.3 top (run r27);
+# the reasons stand in flow/constraints/sketch_row_750.sdc
 [[timing.port]]
 name = ["bcast_*"]
 modes = ["func"]
-input_pct = [0, 53]
+input_pct = [3, 65]
 
 [[timing.port]]
 name = ["result_*"]
 modes = ["func"]
-output_pct = [0, 42]
+output_pct = [0, 52]
 
 [[timing.port]]
 name = ["row_ready"]
@@ -56,7 +57,7 @@ input_pct = [0, 60]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_pct = [0, 71]
+output_pct = [0, 78]
 
 [[timing.port]]
 name = ["*"]
@@ -71,6 +72,11 @@ output_pct = [0, 50]
 name = ["ring_out_*"]
 modes = ["shift"]
 output_pct = [0, 60]
+
+[[timing.port]]
+name = ["bcast_*"]
+modes = ["shift"]
+input_pct = [0.45, 50]
 
 [[timing.port]]
 name = ["scan_in*"]

@@ -35,32 +35,38 @@ set core_edge [at_mean_arrival core_clk]
 set ring_edge [at_mean_arrival ring_clk]
 
 # Port shares
-# In func mode each share is the worst copy's use outside the row in flat timing of the routed top, plus 48 ps
-# for a rebuild of either level, rounded up to a whole percent. In shift mode every port takes half the period,
+# In func mode the top's shares at 750 ps come from flat timing of the first routed release 1.3 top (run r27),
+# each the worst copy's use outside the row plus about 30 ps for a rebuild of either level, rounded to a whole
+# percent, where the row keeps as much or more slack on its side. In shift mode every port takes half the period,
 # except the scan ports.
 set shift_share 0.50
 
 # Broadcast
 # The broadcast leaves the top's launch register south of the sensor and crosses the spine to the row input
-# register at this corner. Flat timing gave it 334 to 371 ps outside the row, so the top takes 53% of the period
-# and the row keeps 47% for its pin-to-register hop.
-set broadcast_share [expr {$mode eq "func" ? 0.53 : $shift_share}]
+# register at this corner. At 750 ps flat timing gave it 411 to 450 ps (55 to 60%) outside the row, so the top
+# takes 65% of the period and the row keeps 35% for its pin-to-register hop.
+# Its earliest arrival was 39 ps after the row's mean clock at FF and 77 ps at SS, so the top guarantees 3% of
+# the period (22.5 ps) as the least input delay in func mode and 0.45% of the shift period, the same time, in
+# shift mode. With a least delay of 0 the row padded every broadcast input with about 150 ps of hold cells at SS,
+# which the top's own wires already give.
+set broadcast_share [expr {$mode eq "func" ? 0.65 : $shift_share}]
+set broadcast_least [expr {$mode eq "func" ? 0.03 : 0.0045}]
 set broadcast_inputs [get_ports bcast_*]
 set_input_delay {*}$core_edge -max [expr {$broadcast_share * $core_period}] $broadcast_inputs
-set_input_delay {*}$core_edge -min 0 $broadcast_inputs
+set_input_delay {*}$core_edge -min [expr {$broadcast_least * $core_period}] $broadcast_inputs
 
 # Results
 # The row result register stands at this corner and the spine's minimum tree input register north of the
-# sensor. Flat timing gave the path across the spine 194 to 285 ps outside the row, the longest from the east
-# copies, so the top takes 42% of the period.
-set result_share [expr {$mode eq "func" ? 0.42 : $shift_share}]
+# sensor. At 750 ps flat timing gave the path across the spine 176 to 347 ps outside the row, the longest from
+# u_row1, so the top takes 52% of the period.
+set result_share [expr {$mode eq "func" ? 0.52 : $shift_share}]
 set_output_delay {*}$core_edge -max [expr {$result_share * $core_period}] [get_ports result_*]
 set_output_delay {*}$core_edge -min 0 [get_ports result_*]
 
 # Ready
 # The ready flag comes from the clear state, which also reaches every bank, and feeds only a status register
-# of the top. Flat timing gave it at most 116 ps outside the row, so the top keeps 21% of the period and the
-# flag's register may sit among the banks.
+# of the top. At 750 ps flat timing gave it at most 123 ps outside the row, so the top keeps 21% of the period
+# and the flag's register may sit among the banks.
 set ready_share [expr {$mode eq "func" ? 0.21 : $shift_share}]
 set_output_delay {*}$core_edge -max [expr {$ready_share * $core_period}] [get_ports row_ready]
 set_output_delay {*}$core_edge -min 0 [get_ports row_ready]
@@ -74,12 +80,13 @@ set_output_delay {*}$ring_edge -min 0 [get_ports ring_out_*]
 
 # Scan chains: [0] core, [1] ring
 # In func mode scan_en holds every flop on its functional input, so no register captures a scan input and nothing
-# outside captures a scan output, yet both levels time them. Each share is the worst use in flat timing plus 6% of
-# the period, rounded up: in func mode 54.0% at the inputs and 64.1% at the outputs, in shift mode 59.0% at any
-# scan port. The core chain's input is the exception, since the top reached it at up to 103% of the period. The
-# row meets the input share there alone, and the top drops that path's setup in func mode.
+# outside captures a scan output, yet both levels time them. Release 1.2 set each share from the worst use in flat
+# timing plus 6% of the period, rounded up. At 750 ps the core chain's output reached 74.3% of the period outside
+# the row in flat timing, so the func share of the outputs rises from 71% to 78%; the rest stay. The core chain's
+# input is the exception, since the top reaches it in more than a period. The row meets the input share there
+# alone, and the top drops that path's setup in func mode.
 set scan_in_share [expr {$mode eq "func" ? 0.60 : 0.65}]
-set scan_out_share [expr {$mode eq "func" ? 0.71 : 0.65}]
+set scan_out_share [expr {$mode eq "func" ? 0.78 : 0.65}]
 set_input_delay {*}$core_edge -max [expr {$scan_in_share * $core_period}] [get_ports {scan_in[0]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$core_edge -max [expr {$scan_out_share * $core_period}] [get_ports {scan_out[0]}]
