@@ -132,7 +132,7 @@ layout-sketch_row-750: $(ROW_750)/6_final.gds $(ROW_750_VIEW_FILES) $(ROW_750)/r
 	@grep -h "^views:" $(ROW_750)/logs/views_*.log
 
 # Top: the stages of release 1.0 at the speed grade's constraints, placed and timed against the 1.3 partition's
-# views at every corner
+# views at every corner, with a timing repair on the routed layout like the partition's, which fills the rows too
 r13_macro_libs = $(LIB_DIR)/fakeram7_64x256.lib views/pvt_sensor_$(1).lib $(ROW_750)/views/sketch_row_$(2).lib
 TOP_750_SETTINGS = NETLIST=$(TOP_750)/synth/occupancy_sampler.v SDC_FILE=$(TOP_750_SDC) \
     PLACE_REPORT_HOOK=$(PNR_PLACE_HOOK) SLOW_MACRO_LIBS="$(call r13_macro_libs,ss,slow)" \
@@ -142,7 +142,7 @@ TOP_750_SETTINGS = NETLIST=$(TOP_750)/synth/occupancy_sampler.v SDC_FILE=$(TOP_7
 $(eval $(call r13_layout_rules,occupancy_sampler,$(TOP_750),$$(TOP_750_SETTINGS),u_ring_node.,\
     $(occupancy_sampler_MACRO_LEFS) $(ROW_750)/views/sketch_row.lef))
 $(TOP_750)/pre/floorplan.sha: $(ROW_750_VIEW_FILES) $(ROW_750)/views/sketch_row.lef
-$(eval $(call r13_stage,occupancy_sampler,$(TOP_750),fill,$(TOP_750)/6_2_route.odb,6_3_fill,$$(TOP_750_SETTINGS)))
+$(eval $(call r13_stage,occupancy_sampler,$(TOP_750),eco,$(TOP_750)/6_2_route.odb,6_3_fill,$$(TOP_750_SETTINGS)))
 $(eval $(call r13_stage,occupancy_sampler,$(TOP_750),final,$(TOP_750)/6_3_fill.odb,6_final,$$(TOP_750_SETTINGS)))
 
 $(TOP_750)/6_final.gds: $(TOP_750)/6_final.odb $(FLOW)/occupancy_sampler/gds.py $(ROW_750)/6_final.gds
