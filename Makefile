@@ -209,6 +209,7 @@ include trial.mk
 
 # Release 1.3, the 750 ps speed grade
 include r13.mk
+include r13_checks.mk
 
 # Wrong steps of the lookup window's count against the top's walk_races run
 include walk_window.mk

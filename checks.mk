@@ -57,13 +57,18 @@ flat_row_libs = $(call corner_libs,$(call kit_tag,$(1))) $(sketch_row_MACRO_LIBS
 flat_top_libs = $(call flat_row_libs,$(1)) $(LIB_DIR)/fakeram7_64x256.lib views/pvt_sensor_$(call sensor_tag,$(1)).lib
 flat_sessions = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(1)/$(mode)_$(corner)/summary.tsv))
 
-# The partition timed alone, with its own constraints
+# Constraints of each level's modes, and the file that they source
 ROW_SDC_func ?= $(CONSTRAINTS)/sketch_row_func.sdc
 ROW_SDC_shift ?= $(CONSTRAINTS)/sketch_row_shift.sdc
+ROW_SDC_base ?= $(CONSTRAINTS)/sketch_row.sdc
+TOP_SDC_func ?= $(CONSTRAINTS)/occupancy_sampler_func.sdc
+TOP_SDC_shift ?= $(CONSTRAINTS)/occupancy_sampler_shift.sdc
+TOP_SDC_base ?= $(CONSTRAINTS)/occupancy_sampler.sdc
 
+# The partition timed alone, with its own constraints
 define flat_row_session
 $(FLAT_DIR)/sketch_row/$(1)_$(2)/summary.tsv: $(ROW_LAYOUT)/6_final.odb $(ROW_NETLIST) flow/flat/flat.tcl \
-    $$(ROW_SDC_$(1)) $(CONSTRAINTS)/sketch_row.sdc
+    $$(ROW_SDC_$(1)) $$(ROW_SDC_base)
 	$$(call run_flat,$$(@D),FLAT_DESIGN=sketch_row FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$$(call flat_row_libs,$(2))" \
 	    FLAT_NETLISTS="$(ROW_NETLIST)" FLAT_SPEF=$(ROW_LAYOUT)/6_final.spef FLAT_PARTITIONS= FLAT_PARTITION_SPEF= \
 	    FLAT_SDC=$$(ROW_SDC_$(1)) FLAT_TREE=1)
@@ -81,17 +86,14 @@ FLAT_TOP = $(FLAT_DIR)/$(FLAT_TOP_RUN)
 $(FLAT_TOP)/export/occupancy_sampler.spef: $(TOP_DATABASE) flow/flat/export.tcl $(ROW_LAYOUT)/views/sketch_row_slow.lib
 	$(call run_flat_export,$(@D),FLAT_NAME=occupancy_sampler FLAT_DATABASE=$(TOP_DATABASE) \
 	    FLAT_LIBS="$(call flat_top_libs,slow) $(ROW_LAYOUT)/views/sketch_row_slow.lib" \
-	    FLAT_SDC=$(CONSTRAINTS)/occupancy_sampler_func.sdc FLAT_TREE=$(FLAT_TOP_TREE) FLAT_PARASITICS=$(FLAT_TOP_PARASITICS))
+	    FLAT_SDC=$(TOP_SDC_func) FLAT_TREE=$(FLAT_TOP_TREE) FLAT_PARASITICS=$(FLAT_TOP_PARASITICS))
 
 # The partition's configuration, for the budgets that flat timing judges the copies against
 FLAT_LIMITS ?= signoff/sketch_row.toml
 
-TOP_SDC_func ?= $(CONSTRAINTS)/occupancy_sampler_func.sdc
-TOP_SDC_shift ?= $(CONSTRAINTS)/occupancy_sampler_shift.sdc
-
 define flat_top_session
 $(FLAT_TOP)/$(1)_$(2)/summary.tsv: $(FLAT_TOP)/export/occupancy_sampler.spef $(ROW_LAYOUT)/6_final.odb $(ROW_NETLIST) \
-    flow/flat/flat.tcl $$(TOP_SDC_$(1)) $(CONSTRAINTS)/occupancy_sampler.sdc
+    flow/flat/flat.tcl $$(TOP_SDC_$(1)) $$(TOP_SDC_base)
 	$$(call run_flat,$$(@D),FLAT_DESIGN=occupancy_sampler FLAT_MODE=$(1) FLAT_CORNER=$(2) \
 	    FLAT_LIBS="$$(call flat_top_libs,$(2))" FLAT_NETLISTS="$(FLAT_TOP)/export/occupancy_sampler.v $(ROW_NETLIST)" \
 	    FLAT_SPEF=$(FLAT_TOP)/export/occupancy_sampler.spef FLAT_PARTITIONS="$(TOP_PARTITIONS)" \
@@ -107,7 +109,8 @@ flat-sketch_row: $(call flat_sessions,sketch_row)
 	$(PYTHON) scripts/flat_report.py $(FLAT_DIR)/sketch_row --limits $(FLAT_LIMITS)
 
 flat-occupancy_sampler: $(call flat_sessions,$(FLAT_TOP_RUN))
-	$(PYTHON) scripts/flat_report.py $(FLAT_TOP) --limits $(FLAT_LIMITS) --judge $(TOP_PARTITIONS)
+	$(PYTHON) scripts/flat_report.py $(FLAT_TOP) --limits $(FLAT_LIMITS) \
+	    --judge $(TOP_PARTITIONS)
 
 flat-occupancy_sampler-placed:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flat-occupancy_sampler TOP_DATABASE=$(TOP_LAYOUT)/4_place.odb \
@@ -156,7 +159,7 @@ test-skew:
 .PHONY: check-clock-slew-occupancy_sampler
 check-clock-slew-occupancy_sampler: $(call flat_sessions,$(FLAT_TOP_RUN))
 	$(PYTHON) scripts/check_clock_slew.py $(FLAT_TOP)/*/clock_slews_*.tsv \
-	    $(foreach mode,$(FLAT_MODES),--sdc $(mode)=$(CONSTRAINTS)/occupancy_sampler_$(mode).sdc)
+	    $(foreach mode,$(FLAT_MODES),--sdc $(mode)=$(TOP_SDC_$(mode)))
 
 # Geometry of the routed top: partition pins on track, the sensor free of signals below M7, channels, utilisation,
 # routing layers and the SLVT share of both levels

@@ -65,14 +65,15 @@ $(eval $(call signoff_level_rule,occupancy_sampler_spare,layout-occupancy_sample
 $(eval $(call signoff_level_rule,sketch_row_metal,layout-sketch_row-metal))
 $(eval $(call signoff_level_rule,occupancy_sampler_metal,layout-occupancy_sampler-metal))
 
-# Own checks of the spare base and of release 1.2: release 1.1's checks on their folders, with their trees and the
-# partition constraints of each
+# Own checks of the spare base and of releases 1.2 and 1.3: release 1.1's checks on their folders, with their trees
+# and the constraints of each (ROW_SDC_750 and TOP_SDC_750 in r13_checks.mk)
 ROW_SDC_spare := ROW_SDC_shift=$(CONSTRAINTS)/sketch_row_eco_shift.sdc
 ROW_SDC_metal := ROW_SDC_func=$(CONSTRAINTS)/sketch_row_metal_func.sdc ROW_SDC_shift=$(CONSTRAINTS)/sketch_row_metal_shift.sdc
-# release_check_rules NAME ROW_FOLDER TOP_FOLDER TREE
+# release_check_rules NAME ROW_FOLDER TOP_FOLDER TREE [ROW_STEM]: the partition's clock slews are read with
+# ROW_STEM_MODE.sdc in each mode, sketch_row_MODE.sdc unless given
 define release_check_rules
 $(1)_CHECK_SETTINGS = ROW_LAYOUT=$(2) TOP_LAYOUT=$(3) CHECKS_DIR=$$(BUILD)/checks_$(1) \
-    FLAT_LIMITS=signoff/sketch_row_$(1).toml $$(ROW_SDC_$(1)) \
+    FLAT_LIMITS=signoff/sketch_row_$(1).toml $$(ROW_SDC_$(1)) $$(TOP_SDC_$(1)) \
     XCHECK_DIR=$$(BUILD)/xcheck_$(1) sketch_row_XCHECK_DESIGN=designs/sketch_row_$(1).json \
     occupancy_sampler_XCHECK_DESIGN=designs/occupancy_sampler_$(1).json
 
@@ -80,12 +81,15 @@ $(1)_CHECK_SETTINGS = ROW_LAYOUT=$(2) TOP_LAYOUT=$(3) CHECKS_DIR=$$(BUILD)/check
 $$(addprefix $(1)-,$$(ECO_RELEASE_CHECKS)): $(1)-%: $(4)/tree/patched
 	@$$(MAKE) --no-print-directory $$* $$($(1)_CHECK_SETTINGS)
 
-$(2)/reports/clock_slews_%.tsv: $(2)/6_final.odb $$(FLOW)/sketch_row/clock_slews.tcl $$(CONSTRAINTS)/sketch_row_%.sdc
-	$$(call run_pnr_in,sketch_row,$(2),clock_slews,clock_slews_$$*,CLOCK_MODE=$$* SDC_FILE=$$(CONSTRAINTS)/sketch_row_$$*.sdc)
+$(2)/reports/clock_slews_%.tsv: $(2)/6_final.odb $$(FLOW)/sketch_row/clock_slews.tcl \
+    $$(CONSTRAINTS)/$(or $(5),sketch_row)_%.sdc
+	$$(call run_pnr_in,sketch_row,$(2),clock_slews,clock_slews_$$*,CLOCK_MODE=$$* \
+	    SDC_FILE=$$(CONSTRAINTS)/$(or $(5),sketch_row)_$$*.sdc)
 
 .PHONY: check-clock-slew-sketch_row-$(1) check-scan-sketch_row-$(1) check-scan-occupancy_sampler-$(1)
 check-clock-slew-sketch_row-$(1): $$(foreach mode,$$(CLOCK_MODES),$(2)/reports/clock_slews_$$(mode).tsv)
-	$$(PYTHON) scripts/check_clock_slew.py $$^ $$(foreach mode,$$(CLOCK_MODES),--sdc $$(mode)=$$(CONSTRAINTS)/sketch_row_$$(mode).sdc)
+	$$(PYTHON) scripts/check_clock_slew.py $$^ \
+	    $$(foreach mode,$$(CLOCK_MODES),--sdc $$(mode)=$$(CONSTRAINTS)/$(or $(5),sketch_row)_$$(mode).sdc)
 
 check-scan-sketch_row-$(1): $(2)/6_final.odb $(2)/reports/scan_chains.txt
 	$$(PYTHON) scripts/check_scan_chains.py --def $(2)/6_final.def --chains $(2)/reports/scan_chains.txt
@@ -98,6 +102,8 @@ OWN_CHECKS_$(1) := check-clock-slew-sketch_row-$(1) check-scan-sketch_row-$(1) c
 endef
 $(eval $(call release_check_rules,spare,$(ROW_SPARE),$(TOP_SPARE),$(SPARE)))
 $(eval $(call release_check_rules,metal,$(ROW_METAL),$(TOP_METAL),$(METAL)))
+$(eval $(call release_check_rules,750,$(ROW_750),$(TOP_750),$(R13),sketch_row_750))
+OWN_CHECKS_750 += $(R13_FLOORPLAN_CHECKS)
 
 # Release 1.1's layouts as they rebuild, against the final DEFs of its release run r18 (runs/r18_defs.sha256, as
 # sha256sum wrote it in that run's build folder)
