@@ -64,6 +64,8 @@ $(eval $(call signoff_level_rule,sketch_row_spare,layout-sketch_row-spare))
 $(eval $(call signoff_level_rule,occupancy_sampler_spare,layout-occupancy_sampler-spare))
 $(eval $(call signoff_level_rule,sketch_row_metal,layout-sketch_row-metal))
 $(eval $(call signoff_level_rule,occupancy_sampler_metal,layout-occupancy_sampler-metal))
+$(eval $(call signoff_level_rule,sketch_row_750,layout-sketch_row-750))
+$(eval $(call signoff_level_rule,occupancy_sampler_750,layout-occupancy_sampler-750))
 
 # Own checks of the spare base and of releases 1.2 and 1.3: release 1.1's checks on their folders, with their trees
 # and the constraints of each (ROW_SDC_750 and TOP_SDC_750 in r13_checks.mk)
@@ -127,9 +129,20 @@ metal-layouts: spare-layouts layout-sketch_row-metal layout-occupancy_sampler-me
 OWN_RELEASE_CHECKS := check-release-1.0 check-release-1.1 check-release-1.2 check-floorplan-sketch_row check-floorplan-occupancy_sampler \
     check-views-sensor test-check-spares test-metal-eco-refuses ring-chain ring-chain-1.2 test-ring-chain-1.2 \
     check-bench-modes test-walk-window
-SIGNOFF_STEPS := layouts eco-layouts spare-layouts metal-layouts signoff-sketch_row_spare \
+SIGNOFF_STEPS_1_2 := layouts eco-layouts spare-layouts metal-layouts signoff-sketch_row_spare \
     signoff-occupancy_sampler_spare signoff-sketch_row_metal signoff-occupancy_sampler_metal \
     $(OWN_CHECKS_spare) $(OWN_CHECKS_metal) $(OWN_RELEASE_CHECKS)
+
+# Release 1.3: releases 1.0 to 1.2 rebuilt, since the earlier releases' checks and the [frozen] tables of 1.3 read
+# them, release 1.3 built, the whole sign-off of its partition and then of its top, and its own checks. The step
+# that builds release 1.3 ends in "layouts", so that run_steps runs nothing after it if it fails.
+.PHONY: r13-layouts
+r13-layouts: metal-layouts layouts-750
+
+OWN_RELEASE_CHECKS_1_3 := check-release-1.0 check-release-1.1 check-release-1.2 check-views-sensor test-check-spares \
+    check-bench-modes-1.3
+SIGNOFF_STEPS := layouts eco-layouts spare-layouts metal-layouts r13-layouts signoff-sketch_row_750 \
+    signoff-occupancy_sampler_750 $(OWN_CHECKS_750) $(OWN_RELEASE_CHECKS_1_3)
 
 # run_steps STEPS: every step runs, each in a make of its own, and the summary at the end gives each step's verdict.
 # Steps after a failed build are not run, since each would only try the same build again. The sign-off
@@ -154,10 +167,13 @@ define run_steps
 	@echo "signoff: PASS"
 endef
 
-# Sign-off of release 1.2, and of releases 1.1 and 1.0 as they were released
-.PHONY: signoff signoff-1.1 signoff-1.0
+# Sign-off of release 1.3, and of releases 1.2, 1.1 and 1.0 as they were released
+.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
+
+signoff-1.2:
+	$(call run_steps,$(SIGNOFF_STEPS_1_2))
 
 signoff-1.1:
 	$(call run_steps,$(SIGNOFF_STEPS_1_1))
