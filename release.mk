@@ -206,28 +206,44 @@ handoff_sensor = --file pvt_sensor/pvt_sensor.lef views/pvt_sensor.lef - \
 handoff_inputs = $(2)/6_final.gds $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib) \
     $(foreach mode,$(CLOCK_MODES),$(2)/constraints/$(1)_$(mode).sdc)
 
-# handoff_rule TARGET ROW_FOLDER TOP_FOLDER [NOTES]: the hand-off of one release's layouts, with its notes if given
+# handoff_rule TARGET ROW_FOLDER TOP_FOLDER [NOTES] [FILES]: the hand-off of one release's layouts, with its notes
+# and FILES (more --file DEST SOURCE LOG triples) if given
 define handoff_rule
 .PHONY: $(1)
 $(1): $$(call handoff_inputs,sketch_row,$(2)) $$(call handoff_inputs,occupancy_sampler,$(3)) $(4)
 	$$(PYTHON) scripts/manifest.py --out $$(HANDOFF) --run $$(HANDOFF_RUN) \
 	    $$(call handoff_level,sketch_row,$(2)) $$(call handoff_level,occupancy_sampler,$(3)) $$(handoff_sensor) \
-	    $(if $(4),--file NOTES.rst $(4) $(4:.rst=.log))
+	    $(if $(4),--file NOTES.rst $(4) $(4:.rst=.log)) $(5)
 	$$(PYTHON) scripts/check_views.py --sensor-lef $$(HANDOFF)/pvt_sensor/pvt_sensor.lef \
 	    $$(foreach corner,ss tt ff,--sensor-lib $$(corner)=$$(HANDOFF)/pvt_sensor/pvt_sensor_$$(corner).lib) \
 	    --sensor-netlist $$(HANDOFF)/pvt_sensor/pvt_sensor.v --sensor-model $$(HANDOFF)/pvt_sensor/pvt_sensor.sv \
 	    --top-lef $$(HANDOFF)/occupancy_sampler/occupancy_sampler.lef --top-def $$(HANDOFF)/occupancy_sampler/occupancy_sampler.def
 endef
 
-# Release 1.2's notes: the REVISION value, the spare inventory of both levels and the next metal-only change
-HANDOFF_NOTES := $(BUILD)/handoff_notes/notes.rst
+# Notes of releases 1.3 and 1.2: the REVISION value, the spare inventory of both levels and the next metal-only
+# change, for which release 1.3 has no rules of its own yet
+HANDOFF_NOTES_1_3 := $(BUILD)/handoff_notes/release_1.3.rst
+HANDOFF_NOTES_1_2 := $(BUILD)/handoff_notes/release_1.2.rst
 
-$(HANDOFF_NOTES): $(ROW_METAL)/6_final.odb $(TOP_METAL)/6_final.odb scripts/handoff_notes.py
+$(HANDOFF_NOTES_1_3): $(ROW_750)/6_final.odb $(TOP_750)/6_final.odb scripts/handoff_notes.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_notes.py --level sketch_row $(ROW_750)/6_final.def \
+	    --level occupancy_sampler $(TOP_750)/6_final.def --release 1.3 --revision 0x1300 --no-metal-rules \
+	    --out $@ | tee $(@:.rst=.log)
+
+$(HANDOFF_NOTES_1_2): $(ROW_METAL)/6_final.odb $(TOP_METAL)/6_final.odb scripts/handoff_notes.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_notes.py --level sketch_row $(ROW_METAL)/6_final.def \
 	    --level occupancy_sampler $(TOP_METAL)/6_final.def --release 1.2 --revision 0x1201 --out $@ | tee $(@:.rst=.log)
 
-# Release 1.2 from the metal-only ECO's layouts, and releases 1.1 and 1.0 as they were handed off
-$(eval $(call handoff_rule,handoff,$(ROW_METAL),$(TOP_METAL),$(HANDOFF_NOTES)))
+# The partition's port budgets of release 1.3, as the repository holds them: the shares of the period that its
+# constraints leave outside each port group, and the same budgets in its sign-off configuration
+HANDOFF_BUDGETS_1_3 := $(foreach file,$(CONSTRAINTS)/sketch_row_750.sdc signoff/sketch_row_750.toml, \
+    --file sketch_row/budgets/$(notdir $(file)) $(file) -)
+
+# Release 1.3 from its layouts, release 1.2 from the metal-only ECO's, and releases 1.1 and 1.0 as they were
+# handed off
+$(eval $(call handoff_rule,handoff,$(ROW_750),$(TOP_750),$(HANDOFF_NOTES_1_3),$(HANDOFF_BUDGETS_1_3)))
+$(eval $(call handoff_rule,handoff-1.2,$(ROW_METAL),$(TOP_METAL),$(HANDOFF_NOTES_1_2)))
 $(eval $(call handoff_rule,handoff-1.1,$(ROW_ECO),$(TOP_ECO)))
 $(eval $(call handoff_rule,handoff-1.0,$(ROW),$(TOP)))

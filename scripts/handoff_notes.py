@@ -98,6 +98,8 @@ def main():
     parser.add_argument("--release", required=True)
     parser.add_argument("--revision", required=True, help="the value that REVISION reads, as 0x1201")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--no-metal-rules", action="store_true",
+                        help="the release has no make rules of its own for a metal-only change yet")
     args = parser.parse_args()
 
     commit = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short=7", "HEAD"], check=True,
@@ -125,19 +127,31 @@ def main():
              ""]
     for level, path in args.level:
         lines += level_section(level, path)
-    lines += ["Next metal-only change",
-              "----------------------",
-              "",
-              "Add the RTL change as a patch in ``eco/metal/`` and run ``make layout-sketch_row-metal`` and then",
+    lines += ["Next metal-only change", "----------------------", ""]
+    if args.no_metal_rules:
+        lines += [f"The Makefile has no rules yet for a metal-only change of release {args.release}. Release 1.2's rules",
+                  "(``make layout-sketch_row-metal``, ``scripts/metal_eco.py``) take a level's final layout as their base,",
+                  f"so a change of release {args.release} names its final layouts as the base and keeps the same steps.",
+                  "The patched RTL is synthesised, the nets whose loads move to new logic are found, that logic is",
+                  "mapped onto the free spares within 30 um of the cells that it joins, and the changed nets are routed",
+                  "again.",
+                  ""]
+        write(args.out, lines)
+        return
+    lines += ["Add the RTL change as a patch in ``eco/metal/`` and run ``make layout-sketch_row-metal`` and then",
               "``make layout-occupancy_sampler-metal``. Each level's stage synthesises the patched RTL, finds the",
               "nets whose loads move to new logic, maps that logic onto the free spares within 30 um of the cells",
               "that it joins, and routes the changed nets. The stage's report lists the spares used and those left",
-              "in each island, and it stops if a cell finds no free spare of its type in reach. ``make signoff``",
+              "in each island, and it stops if a cell finds no free spare of its type in reach. ``make signoff-1.2``",
               "then signs off both levels with the base layers kept.",
               ""]
-    pathlib.Path(args.out).parent.mkdir(parents=True, exist_ok=True)
-    pathlib.Path(args.out).write_text("\n".join(lines))
-    print(f"handoff notes: written to {args.out}")
+    write(args.out, lines)
+
+
+def write(path, lines):
+    pathlib.Path(path).parent.mkdir(parents=True, exist_ok=True)
+    pathlib.Path(path).write_text("\n".join(lines))
+    print(f"handoff notes: written to {path}")
 
 
 if __name__ == "__main__":
