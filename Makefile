@@ -217,21 +217,22 @@ include walk_window.mk
 # Sign-off of both levels, and the hand-off
 include release.mk
 
-# Continuous integration: the function checks of both levels of release 1.2 on its patched RTL, the four-state check
+# Continuous integration: the function checks of both levels of release 1.3 on its patched RTL, the four-state check
 # of that RTL, the reference model's tests, the chained-ring runs of releases 1.1 and 1.2 (every reset case on the
-# chain of 3, instance 1 on the chain of 16) with the failing reset cases on the spare base's ring node, the REVISION patch of both spare base levels and the ring patch of both release 1.1
-# levels from their syntheses, the partition through placement with its floorplan and scan check and the
-# equivalence proof of its placed netlist, the top placed against the routed partition with its floorplan check, the
-# sensor's views, the early checks of both levels, and the flat budget verdict on its bad case. The function and
-# four-state checks of releases 1.0, 1.1 and the spare base ran at their sign-off on RTL that the lock and the
-# patches now hold, and are left out. The checks of routed layouts and every ECO stage run in `make signoff`. The
-# top's function checks take longest, so they start first.
+# chain of 3, instance 1 on the chain of 16) with the failing reset cases on the spare base's ring node, the REVISION
+# patch of both spare base levels and the ring patch of both release 1.1 levels from their syntheses, the partition
+# through placement with its floorplan and scan check and the equivalence proof of its placed netlist, the top placed
+# against the routed partition with its floorplan check, the sensor's views, the early checks of both levels, and
+# the flat budget verdict on its bad case. The function and four-state checks of releases 1.0 to 1.2 and of the
+# spare base ran at their sign-off on RTL that the lock and the patches now hold, and are left out. The checks of
+# routed layouts and every ECO stage run in `make signoff`. The top's function checks take longest, so they start
+# first.
 .PHONY: ci
-ci: function-occupancy_sampler_metal metal-xcheck-occupancy_sampler metal-xcheck-sketch_row model-tests \
+ci: function-occupancy_sampler_750 750-xcheck-occupancy_sampler 750-xcheck-sketch_row model-tests \
     check-views-sensor ring-chain ring-chain-1.2-ci test-ring-chain-1.2 $(ROW_SPARE)/patch/patch.tcl \
     $(TOP_SPARE)/patch/patch.tcl $(ROW_ECO)/patch/patch.tcl $(TOP_ECO)/patch/patch.tcl \
     place-sketch_row check-floorplan-sketch_row equiv-sketch_row early-sketch_row \
-    check-floorplan-occupancy_sampler test-check-top-floorplan early-occupancy_sampler function-sketch_row_metal \
+    check-floorplan-occupancy_sampler test-check-top-floorplan early-occupancy_sampler function-sketch_row_750 \
     test-flat-budgets
 
 # The ECO levels' function checks read the patched tree
