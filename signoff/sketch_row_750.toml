@@ -47,7 +47,7 @@ output_pct = [0, 52]
 [[timing.port]]
 name = ["row_ready"]
 modes = ["func"]
-output_pct = [0, 21]
+output_pct = [0, 30]
 
 [[timing.port]]
 name = ["scan_in*"]

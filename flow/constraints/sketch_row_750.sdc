@@ -65,9 +65,10 @@ set_output_delay {*}$core_edge -min 0 [get_ports result_*]
 
 # Ready
 # The ready flag comes from the clear state, which also reaches every bank, and feeds only a status register
-# of the top. At 750 ps flat timing gave it at most 123 ps outside the row, so the top keeps 21% of the period
-# and the flag's register may sit among the banks.
-set ready_share [expr {$mode eq "func" ? 0.21 : $shift_share}]
+# of the top, whose place moves from build to build. At 750 ps flat timing gave it 123 ps outside the row in the
+# first build and 172.5 ps (23.0%) in the fourth, so the top takes 30% of the period. The flag's register may
+# still sit among the banks, since the row met this path with 245 ps to spare at 21%.
+set ready_share [expr {$mode eq "func" ? 0.30 : $shift_share}]
 set_output_delay {*}$core_edge -max [expr {$ready_share * $core_period}] [get_ports row_ready]
 set_output_delay {*}$core_edge -min 0 [get_ports row_ready]
 
