@@ -560,3 +560,94 @@ the state that replies report, and in one path that release 1.1's rule hid.
        drives a shorter pulse
      - fixed by a rule
 
+
+
+Release 1.3 speed grade
+=======================
+
+Release 1.3 builds release 1.2's function anew at a 750 ps core clock, so
+the plan for it was checked by building both levels and reading flat timing
+of the routed top and every testbench run at the new period. Cases that
+pass at 800 ps and fail at 750 ps were kept as findings, with the faults of
+release 1.2 that the new period's stimulus showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - G1
+     - ``walk_turnover`` at 0.75 ns (seeds 1, 4, 5 and 7 of 12): a slot's
+       drain ends, its final and end-of-table reports go out, and 11 cycles
+       later an insert of the same key follows for the freed slot. Release
+       1.2's RTL fails the same way at this period, and every seed passes
+       at 0.8 ns, where the stimulus interleaves differently.
+     - serious
+     - No refresh starts in the cycle that a final request arrives
+       (``eco/r13/40_refresh_final.patch``). In that cycle the refresh's
+       next slot can still be the freed one, and the check that drops a
+       refresh of a finalised slot sees a started refresh only a cycle
+       later, so the refresh read the slot's oldest key and inserted it
+       after the end-of-table report. Releases 1.0 to 1.2 carry the fault.
+     - ``walk_turnover`` at 0.75 and 0.8 ns, seeds 1 to 16 (run record
+       r28)
+     - fixed in 1.3
+   * - G2
+     - ``resets`` seed 7 at 0.75 ns: the bench judges ``ring_out_valid`` at
+       every falling ``ring_clk`` edge and fails a word still on
+       ``ring_out`` at the falling edge that follows a ring reset asserted
+       in the second half of a cycle. The interface description lets that
+       word leave whole, since ``ring_out_valid`` comes from its register
+       alone and falls at the first rising edge in reset (R5). The bench
+       asserts the reset 0 to 9.9 ns after a falling edge. At 0.8 ns the
+       same bench fails 9 of seeds 1 to 12 of ``resets`` on release 1.2's
+       RTL, and seed 7, which the sign-off runs, passed there by its draw.
+     - moderate
+     - None in the design, since gating ``ring_out_valid`` with the reset
+       brings back R5. The testbench is locked for this release, so the
+       item stands open in the pending list.
+     - ``resets`` seeds 1 to 12 at 0.8 and 0.75 ns (release notes,
+       section Release 1.3)
+     - open
+   * - G3
+     - Release 1.2's partition shares at 750 ps: the top's wires across the
+       spine take as long as at 800 ps, so flat timing put eight func
+       groups over their shares (broadcast up to 60.0% of 53%).
+     - moderate
+     - Shares set again from flat timing of the first 1.3 top: broadcast
+       65%, results 52%, core scan output 78%.
+     - flat timing of every 1.3 build (run record r27)
+     - fixed
+   * - G4
+     - With a least input delay of 0, hold repair padded each broadcast
+       input of the partition with about 150 ps of hold cells at SS, which
+       the top's own wires already give (earliest arrival 39 to 51 ps after
+       the mean clock at FF).
+     - moderate
+     - The partition counts on a least delay of 3% of the period (22.5 ps)
+       at its broadcast inputs, and flat timing fails any copy whose
+       broadcast arrives earlier.
+     - flat timing; ``test-flat-least-budget``
+     - fixed
+   * - G5
+     - The walker's registers that take the link response stand on early
+       clock leaves south of the spine, 57 ps ahead of the mean arrival that
+       the link response budget counts from, and the top missed setup by
+       2.6 ps there with every cell SLVT.
+     - minor
+     - The routed top's repair clocks each such register with less than
+       12 ps through one buffer where its own paths keep 42 ps.
+     - the top's sign-off and flat timing (run record r27)
+     - fixed
+   * - G6
+     - From a four-state unknown start the minimum tree's unreset
+       ``slow_id`` made the top lose probes (run record r24).
+     - minor
+     - ``slow_id`` resets with the core reset.
+     - ``check-bench-modes-1.3``, every start mode (run record r26)
+     - fixed
