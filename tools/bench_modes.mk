@@ -1,4 +1,4 @@
-# Top bench of release 1.2 in each start mode of the simulator and of the two-state build
+# Top bench of releases 1.2 and 1.3 in each start mode of the simulator and of the two-state build
 
 BENCH_MODES_DIR ?= $(BUILD)/bench_modes
 BENCH_MODES_JOBS ?= 6
@@ -19,4 +19,20 @@ check-bench-modes: $(METAL)/tree/patched
 	@mkdir -p $(BENCH_MODES_DIR)
 	@{ $(call bench_modes_files,$(BENCH_MODES_DESIGN)); } > $(BENCH_MODES_DIR)/files.f
 	@echo "bench modes: files of $(BENCH_MODES_DESIGN) in $(BENCH_MODES_DIR)/files.f"
-	@bash tools/bench_modes.sh $(BENCH_MODES_DIR) $(BENCH_MODES_JOBS) $(BENCH_MODES_DIR)/files.f
+	@bash tools/bench_modes.sh $(BENCH_MODES_DIR) $(BENCH_MODES_JOBS) $(BENCH_MODES_DIR)/files.f 0.8 miss
+
+# The same runs on release 1.3's patched tree, where the held id resets and the unknown start must pass like every
+# other run. The bench takes the first clock's period of the design, as the sign-off passes it.
+BENCH_MODES_1_3_DIR ?= $(BUILD)/bench_modes_1.3
+BENCH_MODES_1_3_DESIGN ?= designs/occupancy_sampler_750.json
+bench_modes_period = $(XCHECK_PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(1)
+
+# Both trees are made, so that the 1.3 expectations can also be run on release 1.2's description
+.PHONY: check-bench-modes-1.3
+check-bench-modes-1.3: $(BUILD)/r13/tree/patched $(METAL)/tree/patched
+	@rm -rf $(BENCH_MODES_1_3_DIR)
+	@mkdir -p $(BENCH_MODES_1_3_DIR)
+	@{ $(call bench_modes_files,$(BENCH_MODES_1_3_DESIGN)); } > $(BENCH_MODES_1_3_DIR)/files.f
+	@period=$$($(call bench_modes_period,$(BENCH_MODES_1_3_DESIGN))) && \
+	echo "bench modes: files of $(BENCH_MODES_1_3_DESIGN) in $(BENCH_MODES_1_3_DIR)/files.f, period $$period ns" && \
+	bash tools/bench_modes.sh $(BENCH_MODES_1_3_DIR) $(BENCH_MODES_JOBS) $(BENCH_MODES_1_3_DIR)/files.f $$period pass

@@ -5,7 +5,13 @@ set -u
 folder=$1
 jobs=$2
 files=$3
+period=$4
+unknown=$5
 runs=$folder/runs.tsv
+case $unknown in
+  miss|pass) ;;
+  *) echo "bench modes: the unknown start must be expected to miss or to pass, not '$unknown'"; exit 1 ;;
+esac
 mkdir -p "$folder/logs"
 
 # List the runs: mode, test, seed, start
@@ -38,14 +44,14 @@ run_one() {
   esac
   case $mode in
     verilator_zero)
-      "$folder/verilator/occ_tb_v" +verilator+rand+reset+0 +test="$test" +seed="$seed" +period_ns=0.8 \
+      "$folder/verilator/occ_tb_v" +verilator+rand+reset+0 +test="$test" +seed="$seed" +period_ns="$period" \
           > "$log" 2>&1 || status=$? ;;
     verilator_random)
       "$folder/verilator/occ_tb_v" +verilator+rand+reset+2 +verilator+seed+"$start" +test="$test" +seed="$seed" \
-          +period_ns=0.8 > "$log" 2>&1 || status=$? ;;
+          +period_ns="$period" > "$log" 2>&1 || status=$? ;;
     *)
       poppy sim -f "$files" --top occ_tb --timescale 1ns/1ps "${options[@]}" +test="$test" +seed="$seed" \
-          +period_ns=0.8 --seed "$start" --threads 1 --build-threads 1 \
+          +period_ns="$period" --seed "$start" --threads 1 --build-threads 1 \
           > "$log" 2>&1 || status=$? ;;
   esac
 
@@ -55,11 +61,11 @@ run_one() {
     verdict=pass
   fi
   local lost
-  lost=$(grep -o 'probes lost [0-9]*' "$log" | awk '{ if ($3 > most) most = $3 } END { print (NR ? most : "none") }')
+  lost=$(grep -o 'probes lost [0-9]*' "$log" | awk 'BEGIN { most = 0 } $3 > most { most = $3 } END { print (NR ? most : "none") }')
   printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' "$mode" "$test" "$seed" "$start" "$verdict" "$lost" "$(grep -c '^ERROR' "$log")"
 }
 export -f run_one
-export folder files
+export folder files period
 
 # Compile the build's C++ at -O0, because at -O1 and above one file of the design takes about ten minutes
 echo "bench modes: building the two-state bench in $folder/verilator"
@@ -74,8 +80,7 @@ echo "bench modes: $(list_runs | wc -l) runs on $jobs cores, logs in $folder/log
 printf 'mode\ttest\tseed\tstart\tverdict\tprobes_lost\terrors\n' > "$runs"
 list_runs | xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' run_one >> "$runs"
 
-# Judge every mode but the unknown start, which is a listed miss: there the minimum tree's unreset slow_id
-# makes its slow path's shift unknown, and the simulator never loads it
+# Summarise each mode and test
 awk -F '\t' 'NR > 1 {
     key = $1 " " $2
     if (!(key in runs)) order[++keys] = key
@@ -87,16 +92,25 @@ awk -F '\t' 'NR > 1 {
     for (k = 1; k <= keys; k++)
       printf "bench modes: %-28s %2d of %2d pass, most probes lost %d\n", order[k], passed[order[k]], runs[order[k]], lost[order[k]]
   }' "$runs"
-failed=$(awk -F '\t' 'NR > 1 && $1 != "unknown" && $5 != "pass"' "$runs" | wc -l)
 listed=$(awk -F '\t' 'NR > 1 && $1 == "unknown" && $6 == "none"' "$runs" | wc -l)
 if [ "$listed" -ne 0 ]; then
   echo "bench modes: an unknown-start run ended without a loss count, see $folder/logs"
   exit 1
 fi
-echo "bench modes: the unknown-start runs are a listed miss (probes lost through the minimum tree's slow path)"
+
+# Judge every run, or every run but the unknown start where that is a listed miss: there release 1.2's unreset
+# slow_id makes the minimum tree's slow path shift unknown, and the simulator never loads it
+if [ "$unknown" = miss ]; then
+  echo "bench modes: the unknown-start runs are a listed miss (probes lost through the minimum tree's slow path)"
+else
+  echo "bench modes: the unknown-start runs are judged like every other run and must lose no probe"
+fi
+awk -F '\t' -v unknown="$unknown" 'NR > 1 && !($1 == "unknown" && unknown == "miss") &&
+    ($5 != "pass" || ($1 == "unknown" && $6 != 0))' "$runs" > "$folder/failed.tsv"
+failed=$(wc -l < "$folder/failed.tsv")
 if [ "$failed" -ne 0 ]; then
   echo "bench modes: $failed runs failed"
-  awk -F '\t' 'NR > 1 && $1 != "unknown" && $5 != "pass" { print "bench modes: failed " $1 " " $2 " seed " $3 " start " $4 }' "$runs"
+  awk -F '\t' '{ print "bench modes: failed " $1 " " $2 " seed " $3 " start " $4 ", probes lost " $6 }' "$folder/failed.tsv"
   exit 1
 fi
 echo "bench modes: every run passed"
