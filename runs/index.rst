@@ -286,3 +286,15 @@ SRAM views are estimates.
      - 0
      - as r19
      - 124.4 x 146.3 um, 335.2 x 307.5 um
+   * - r26
+     - both
+     - testbench and function checks of release 1.3: every start-mode run passes, the unknown start with 0 probes
+       lost; the partition's function check passes, the top's fails on a refresh of a freed slot and on a ring
+       reset window of the bench, both present in release 1.2
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
