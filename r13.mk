@@ -59,12 +59,13 @@ $(2)/$(5).odb: $(2)/$(3).sha
 	@grep -h "^$(3):\|^worst slack\|^tns\|^Design area" $(2)/logs/$(3).log || true
 endef
 
-# Islands of a level, planned on the free sites of its first placement
+# Islands of a level, planned on the free sites of its first placement. The plan covers the signal pins as well,
+# since the port buffers that the scan stage adds stand beside them.
 # r13_plan_rules LEVEL FOLDER RING_NODE LEFS
 define r13_plan_rules
 $(2)/plan/islands.tcl: $(2)/pre/4_place.odb scripts/spare_plan.py
 	@mkdir -p $(2)/plan $(2)/logs
-	$$(PYTHON) scripts/spare_plan.py --def $(2)/pre/4_place.def --lef $$(SC_LEF) $(4) --ring-node $(3) --unfilled --out $$@ \
+	$$(PYTHON) scripts/spare_plan.py --def $(2)/pre/4_place.def --lef $$(SC_LEF) $(4) --ring-node $(3) --unfilled --cover-pins --out $$@ \
 	    --report $(2)/plan/islands.txt > $(2)/logs/plan.log || { tail -5 $(2)/logs/plan.log; exit 1; }
 	@grep "^spare_plan: [0-9]\|^worst reach\|^ring flops" $(2)/logs/plan.log
 endef

@@ -38,8 +38,10 @@ BIN = 1.0
 
 
 class Layout:
-    def __init__(self, def_path, masters, unfilled=False):
+    def __init__(self, def_path, masters, unfilled=False, cover_pins=False):
         self.rows = {}
+        in_pins = False
+        pin = None
         segments = {}
         blocked = []
         footprints = []
@@ -51,6 +53,22 @@ class Layout:
         for line in open(def_path):
             words = line.split()
             if not words:
+                continue
+            if words[0] == "PINS":
+                in_pins = True
+                continue
+            if words[:2] == ["END", "PINS"]:
+                in_pins = False
+                continue
+            if in_pins:
+                if words[0] == "-":
+                    pin = [words[1], "USE" not in words or words[words.index("USE") + 1] == "SIGNAL"]
+                elif "USE" in words and pin is not None:
+                    pin[1] = words[words.index("USE") + 1] == "SIGNAL"
+                if cover_pins and pin is not None and pin[1] and ("PLACED" in words or "FIXED" in words):
+                    at = words.index("PLACED") if "PLACED" in words else words.index("FIXED")
+                    self.cells.append(("pin:" + pin[0], int(words[at + 2]) / self.units,
+                                       int(words[at + 3]) / self.units, "PIN"))
                 continue
             if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
                 self.units = int(words[3])
@@ -184,6 +202,8 @@ def main():
                         help="aimed distance from the ring flops to the ring node's flop centroid")
     parser.add_argument("--unfilled", action="store_true",
                         help="the DEF is a placement without fill: take the free sites as the rows less the cells")
+    parser.add_argument("--cover-pins", action="store_true",
+                        help="cover the signal pins too, where the port buffers go after the plan")
     parser.add_argument("--out", required=True, help="plan for the layout stage (Tcl)")
     parser.add_argument("--report", required=True, help="table of islands and reach")
     args = parser.parse_args()
@@ -192,7 +212,7 @@ def main():
     masters, _ = read_lef(args.lef)
     widths = {}
     print(f"spare_plan: reading {args.def_file}")
-    layout = Layout(args.def_file, masters, args.unfilled)
+    layout = Layout(args.def_file, masters, args.unfilled, args.cover_pins)
     units = layout.units
     for _, master, _ in RING_MIX + [(None, TIE_MASTER, 1)]:
         widths[master] = round(masters[master].size[0] * units)
