@@ -86,19 +86,19 @@ sketch_row,synth_cells,45179
 sketch_row,timed_endpoints,37333
 sketch_row,wire_length_um,342803
 sketch_row_750,bench_cycles,3008
-sketch_row_750,cell_area_um2,8139.21
+sketch_row_750,cell_area_um2,8161.4
 sketch_row_750,core_area_um2,17500.8
 sketch_row_750,die_area_um2,18207
 sketch_row_750,excepted_endpoints,3196
 sketch_row_750,exceptions,8
-sketch_row_750,hold_slack_ns,0.013275
+sketch_row_750,hold_slack_ns,0.013552
 sketch_row_750,max_delays_ns,19.75
 sketch_row_750,period_ns,0.75
-sketch_row_750,power_mw,91.9658
-sketch_row_750,setup_slack_ns,0.029425
-sketch_row_750,synth_cells,46114
-sketch_row_750,timed_endpoints,37390
-sketch_row_750,wire_length_um,350769
+sketch_row_750,power_mw,92.1988
+sketch_row_750,setup_slack_ns,0.028703
+sketch_row_750,synth_cells,45986
+sketch_row_750,timed_endpoints,37386
+sketch_row_750,wire_length_um,346152
 sketch_row_eco,bench_cycles,3007
 sketch_row_eco,cell_area_um2,8091.07
 sketch_row_eco,core_area_um2,17500.8
