@@ -60,12 +60,21 @@ $(2)/$(5).odb: $(2)/$(3).sha
 endef
 
 # Islands of a level, planned on the free sites of its first placement. The plan covers the signal pins as well,
-# since the port buffers that the scan stage adds stand beside them.
+# since the port buffers that the scan stage adds stand beside them. The partition aims at 27 um, as release 1.2's
+# plan did. At the top, repair and legalisation moved a spine cell 4 um further after the plan (30.7 um against
+# the check's 30), so the top aims at 25 um.
+sketch_row_SPARE_AIM := 27
+occupancy_sampler_SPARE_AIM := 25
 # r13_plan_rules LEVEL FOLDER RING_NODE LEFS
 define r13_plan_rules
-$(2)/plan/islands.tcl: $(2)/pre/4_place.odb scripts/spare_plan.py
+$(2)/plan.sha: $(2)/pre/4_place.odb FORCE
+	@$$(STAMP) $$@ $(2)/pre/4_place.odb scripts/spare_plan.py scripts/check_floorplan.py $(4) \
+	    --word "$$(SC_LEF) $$($(1)_SPARE_AIM) $(3)"
+
+$(2)/plan/islands.tcl: $(2)/plan.sha
 	@mkdir -p $(2)/plan $(2)/logs
-	$$(PYTHON) scripts/spare_plan.py --def $(2)/pre/4_place.def --lef $$(SC_LEF) $(4) --ring-node $(3) --unfilled --cover-pins --out $$@ \
+	$$(PYTHON) scripts/spare_plan.py --def $(2)/pre/4_place.def --lef $$(SC_LEF) $(4) --ring-node $(3) --unfilled --cover-pins \
+	    --reach $$($(1)_SPARE_AIM) --out $$@ \
 	    --report $(2)/plan/islands.txt > $(2)/logs/plan.log || { tail -5 $(2)/logs/plan.log; exit 1; }
 	@grep "^spare_plan: [0-9]\|^worst reach\|^ring flops" $(2)/logs/plan.log
 endef
