@@ -17,6 +17,24 @@ occupancy_sampler,setup_slack_ns,0.026149
 occupancy_sampler,synth_cells,42444
 occupancy_sampler,timed_endpoints,50036
 occupancy_sampler,wire_length_um,505406
+occupancy_sampler_750,bench_events_per_cycle,2
+occupancy_sampler_750,bench_latency_cycles,12
+occupancy_sampler_750,bench_lost_events,0
+occupancy_sampler_750,bench_near_far_latency_difference,0
+occupancy_sampler_750,bench_walk_cycles_per_descriptor,1.807
+occupancy_sampler_750,cell_area_um2,8499.82
+occupancy_sampler_750,core_area_um2,24494.5
+occupancy_sampler_750,die_area_um2,103094
+occupancy_sampler_750,excepted_endpoints,2488
+occupancy_sampler_750,exceptions,9
+occupancy_sampler_750,hold_slack_ns,0.0101
+occupancy_sampler_750,max_delays_ns,19.75
+occupancy_sampler_750,period_ns,0.75
+occupancy_sampler_750,power_mw,410.192
+occupancy_sampler_750,setup_slack_ns,0.015369
+occupancy_sampler_750,synth_cells,42785
+occupancy_sampler_750,timed_endpoints,50114
+occupancy_sampler_750,wire_length_um,502707
 occupancy_sampler_eco,bench_events_per_cycle,2
 occupancy_sampler_eco,bench_latency_cycles,12
 occupancy_sampler_eco,bench_lost_events,0
