@@ -298,3 +298,36 @@ SRAM views are estimates.
      - not a layout run
      - not a layout run
      - not a layout run
+   * - r27
+     - both
+     - release 1.3 from RTL at 750 ps, three builds: release 1.2's budgets (eight groups over their shares in flat
+       timing), budgets for 750 ps (top -2.6 ps at the link response), the top's routed repair; flow timing
+     - +31.8 (partition), +12.9 (top)
+     - 0, 0
+     - +13.6, +9.1 (FF)
+     - no overflow
+     - 0 router violations
+     - not counted
+     - 124.4 x 146.3 um, 335.2 x 307.5 um
+   * - r28
+     - occupancy_sampler
+     - RTL: the ``walk_turnover`` failures at 750 ps traced to a refresh started in its slot's final request
+       cycle, fixed by ``eco/r13/40_refresh_final.patch``; seeds 1 to 16 pass at 750 and 800 ps
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+   * - r29
+     - both
+     - release 1.3, builds 4 to 7 and the whole sign-off of both levels in the development build at ``9fd4bef``:
+       partition SIGNOFF PASS, top SIGNOFF OPEN on one locked bench run; 21 own checks pass
+     - +28.7 (partition), +15.4 (top), sign-off at SS
+     - 0, 0
+     - +13.6, +10.1 (FF)
+     - no overflow
+     - clean (sign-off drc)
+     - 45,986 (18.2% SLVT), 42,785 (11.3% SLVT)
+     - 124.4 x 146.3 um, 335.2 x 307.5 um
