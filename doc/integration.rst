@@ -16,6 +16,60 @@ run r14 at ``9bb2dca``, whose layouts are the same. Where a figure comes from
 another run, the table or sentence names it.
 
 
+Release 1.3
+===========
+
+Release 1.3 is a 750 ps grade of release 1.2, in the same outline, pins, pin
+order, layers, supplies and bump points, so it replaces release 1.2 in the
+same place on the chip. Its sign-off compares its ports, pin shapes, pin
+order and outline with release 1.2's final DEFs at both levels
+(``[frozen]`` in ``signoff/LEVEL_750.toml``), and both compare equal. Every
+cell and wire inside is new. The rest of this document describes release 1.0
+and holds for release 1.3 except for the points below, whose figures come
+from the development build of run r29.
+
+.. list-table:: What differs from release 1.2
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - ``core_clk`` period, func
+     - 800 ps
+     - 750 ps
+   * - ``enq_*``, ``deq_*``, ``cng_*``, max external delay
+     - 360 ps
+     - 337.5 ps
+   * - ``lnk_rsp_*``, max external delay
+     - 400 ps
+     - 375 ps
+   * - ``lnk_req_*``, ``rpt_*``, max external delay
+     - 320 ps
+     - 300 ps
+   * - ``core_clk`` mean arrival at the registers, SS
+     - 334.7 ps (release run r20)
+     - 348.2 ps (TT 260.3 ps, FF 211.5 ps)
+   * - REVISION at every node
+     - 0x1201
+     - 0x1300 (base layers 0x13, metal revision 0)
+   * - spare islands
+     - 24 in the partition, 31 at the top
+     - 22 in the partition, 36 at the top, same mix
+   * - partition budgets, func (flat timing only)
+     - broadcast 53%, results 42%, ready 21%, scan outputs 71%
+     - broadcast 65% with a least delay of 3%, results 52%, ready 30%,
+       scan outputs 78%
+
+The shift period (5 ns), the ring (10 ns, 4.5 ns outside), the minimum
+delays, the drivers and loads, the resets and the scan ports are as before.
+Balance the chip's tree to the new mean arrival at the block's registers,
+since every port budget counts from it. Release 1.3 also fixes a candidate
+table refresh that could report an insert for a slot just freed (design
+review G1), and resets the minimum tree's held id, which changes nothing at
+the ports. ``make handoff`` writes release 1.3, with the partition's budgets
+under ``sketch_row/budgets/`` for flat timing, and ``make handoff-1.2``
+writes release 1.2.
+
 Views
 =====
 

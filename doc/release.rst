@@ -2,6 +2,292 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 is a 750 ps speed grade of release 1.2, for chips that run the
+traffic manager at 1.333 GHz. It keeps release 1.2's function, outlines,
+pins, pin order and layers, so it drops into the same place on the chip, and
+both levels are laid out anew from RTL on all layers at the new period. Its
+RTL is release 1.2's patched tree with four more patches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Contents
+   * - ``eco/r13/10_revision.patch``
+     - REVISION 0x1300 (base layers 0x13, metal revision 0)
+   * - ``eco/r13/20_slow_id_reset.patch``
+     - the minimum tree's held id resets with the core reset, so that a
+       four-state unknown start no longer loses probes (run record r24)
+   * - ``eco/r13/30_revision_bench.patch``
+     - both benches expect 0x1300, the only change to the locked benches
+   * - ``eco/r13/40_refresh_final.patch``
+     - no candidate table refresh starts in the cycle that a slot's final
+       request arrives (design review G1, run record r28)
+
+The constraints are ``flow/constraints/sketch_row_750*.sdc`` and
+``occupancy_sampler_750*.sdc``. The core period is 750 ps, and the south
+edge keeps the specification's shares of it (events and congestion 337.5 ps,
+link response 375 ps, link requests and reports 300 ps). The ring (10 ns and
+4.5 ns), the shift period (5 ns), the uncertainties (24 ps setup, 10 ps hold),
+the 5% derates (10% on the SRAMs, the register files and the sensor) and the
+repair margins (partition 60 ps setup and 12 ps hold, top 5 ps hold) are
+release 1.2's. The partition's port budgets were set again for 750 ps, and
+the top gained a timing repair on its routed layout, as the partition has
+had since release 1.0. Spare islands are planned on each level's first
+placement (``scripts/spare_plan.py --unfilled``, ``flow/LEVEL/spares.tcl``),
+with the mix of release 1.2, and the spare flip-flops join their domain's
+clock tree and scan chain like any other flop.
+
+
+Status of release 1.3
+---------------------
+
+Release 1.3 is not released yet, since no release run of ``make signoff``
+from a clean checkout has been made. In the development build of run r29
+(commit ``9fd4bef``) the partition gives SIGNOFF PASS and the top SIGNOFF
+OPEN, with the four rows of ``signoff/pending`` that one run of the locked
+testbench leaves open (section Tests of release 1.3). Every own check of
+release 1.3 passes there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS, hold at FF (ps)
+     - SLVT share
+     - Cells
+     - Die
+     - Limiting paths
+   * - ``sketch_row_750``
+     - SIGNOFF PASS
+     - +28.7, +13.6
+     - 18.2%
+     - 45,986 after synthesis, 51,817 in the layout
+     - 124.416 x 146.340 um (18,207 um2)
+     - the broadcast inputs, under their 65% share
+   * - ``occupancy_sampler_750``
+     - SIGNOFF OPEN
+     - +15.4, +10.1
+     - 11.3%
+     - 42,785 after synthesis, 54,751 in the layout
+     - 335.232 x 307.530 um (103,094 um2)
+     - the link response into the walker (``lnk_rsp_data[0]`` to ``send_head_q``)
+
+Setup and hold are the sign-off's, at SS and FF with extracted parasitics,
+5% OCV and the specification's uncertainties, and hold at SS is +24.3 ps
+in the partition and +28.4 ps at the top. The SLVT shares and the cell
+counts of the layouts come from the routed top check. The top's 26 passing
+checks include ``frozen`` (ports, pins, pin order and outline equal to
+release 1.2's), ``levels``, ``goals``, timing, DRC, LVS and IR drop (VDD
+1.21%, VSS 1.28%, VDDA 0.06%, against 1.5%), and the partition's IR drop is
+0.45% against 1.0%. Power on the workload at TT is 410.2 mW for the top with
+its partitions and 92.2 mW for one partition. The top's bench, coverage,
+mutant and gate-level checks are open on one bench run (section Tests of
+release 1.3).
+
+
+Partition budgets at 750 ps
+---------------------------
+
+The top's wires across the spine take as long at 750 ps as at 800 ps, so
+release 1.2's shares of the shorter period left the top too little. Flat
+timing of the first 1.3 build put eight func-mode groups over their shares
+(run record r27). Each share was set again from the worst copy's use outside
+the row in flat timing with room for a rebuild of either level, and the
+constraints give the reason for each.
+
+.. list-table:: Func-mode shares of the period outside the partition
+   :header-rows: 1
+
+   * - Ports
+     - Release 1.2
+     - Release 1.3
+     - Worst use in flat timing, r29
+   * - ``bcast_*`` (in)
+     - 53%, least 0
+     - 65%, least 3% (22.5 ps)
+     - 63.4% (``u_row2``)
+   * - ``result_*`` (out)
+     - 42%
+     - 52%
+     - 48.5% (``u_row1``)
+   * - ``row_ready`` (out)
+     - 21%
+     - 30%
+     - 17.1% (``u_row3``)
+   * - ``scan_out[1:0]`` (out)
+     - 71%
+     - 78%
+     - 71.7% (``u_row0``)
+   * - every other port
+     - as release 1.2
+     - as release 1.2
+     - within its share
+
+With a least input delay of 0 the partition's hold repair padded each
+broadcast input with about 150 ps of hold cells at SS. The top never delivers
+the broadcast that early, and flat timing now fails any copy whose broadcast
+arrives before the 3% that the partition counts on
+(``test-flat-least-budget`` shows it failing on a share of 20%).
+The shift-mode shares are release 1.2's, with the broadcast's least delay at
+0.45% of the shift period, the same 22.5 ps.
+
+
+Closure
+-------
+
+The partition met 750 ps from its first build, and its closest paths are
+the broadcast inputs that its new share makes tighter. The top's limiting
+paths are the link response into the walker, whose cells were all SLVT
+already in the trial of release 1.2 (run r21), and the candidate unit. The
+walker's registers that take the link response stand on early clock leaves
+south of the spine, 57 ps ahead of the mean arrival that the link response
+budget counts from in the second build. The routed repair
+(``flow/occupancy_sampler/eco.tcl``) clocks each of them that has less than
+12 ps through one buffer where its own paths keep 42 ps, then repairs setup
+to that margin and hold, routes the changed nets again and fills the rows.
+No path needed a new pipeline stage, so the event latency and the counter
+loop are release 1.2's.
+
+.. list-table:: Builds of release 1.3 (flow timing at SS and FF, ps)
+   :header-rows: 1
+
+   * - Build
+     - Change
+     - Partition
+     - Top
+   * - 1 (r27)
+     - release 1.2's shares
+     - +64.8, +13.8
+     - +4.6, +7.4; eight groups over their shares in flat timing
+   * - 2 (r27)
+     - shares for 750 ps
+     - +31.8, +13.6
+     - -2.6, +8.7 at the link response
+   * - 3 (r27)
+     - routed repair of the top
+     - as build 2
+     - +12.9, +9.1
+   * - 4 (r29)
+     - the refresh fix (G1)
+     - as build 2
+     - +5.7, +9.2; ``u_row1``'s ready flag at 23.0% of 21% in flat timing
+   * - 5 (r29)
+     - ready flag share 30%
+     - +24.5, +13.7
+     - +18.2, +8.1; seven top cells beyond the 30 um spare reach
+   * - 6 (r29)
+     - the island plan covers the signal pins
+     - as build 5
+     - +11.8, +8.2; one spine cell at 30.7 um from an island
+   * - 7 (r29)
+     - the top's island plan aims at 25 um
+     - as build 5
+     - +15.8, +10.1
+
+
+Spares
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Spare cells
+     - Worst reach in the final layout
+   * - ``sketch_row_750``
+     - 22, aimed at 27 um
+     - 288 with their tie cells
+     - 26.8 um
+   * - ``occupancy_sampler_750``
+     - 36, aimed at 25 um
+     - 470 with their tie cells
+     - 26.0 um
+
+The islands are planned on the free sites of each level's first placement,
+the signal pins covered as well, since the scan stage puts the port buffers
+beside them. At the top, repair and legalisation moved a spine cell 4 um
+after a plan aimed at 27 um (build 6), so the top's plan aims at 25 um. Each
+ring island holds its two ring-domain flip-flops within 3 um of the ring
+node's flip-flop centroid. No spare is used in release 1.3, and the metal
+revision is 0, with each revision bit's tie cells side by side.
+
+
+Tests of release 1.3
+--------------------
+
+Both benches run every run and seed of release 1.2 at the new period, with
+only REVISION's expected value changed. At 750 ps the top's
+``walk_turnover`` failed on release 1.2's RTL (seeds 1, 4, 5, 7, 14, 15 and 16
+of 1 to 16), from a refresh that started in the cycle of its slot's final
+request (design review G1, run record r28). Release 1.3 fixes it, and
+``walk_turnover`` seeds 1 to 16 pass at 750 and 800 ps in Verilator and in
+the four-state simulator.
+
+The top's ``resets`` run with seed 7 fails at 750 ps on the locked bench's
+check that ``ring_out_valid`` is low at every falling ``ring_clk`` edge in a
+ring reset. The bench asserts the reset 0 to 9.9 ns after a falling edge, and
+``ring_out_valid`` comes from its register alone and falls at the first
+rising edge in reset, so that the word on ``ring_out`` when the reset
+asserts leaves whole, as the interface description says (design review R5).
+A reset asserted in the second half of a cycle therefore leaves that word at
+the next falling edge. At 800 ps release 1.2's own bench build fails
+``resets`` seeds 2 to 6 and 8 to 11 of 1 to 12 in the same way, and seed 7,
+which the sign-off runs, passed there by its draw. The design keeps R5's
+behaviour, and the run stands in ``signoff/pending`` with the coverage and
+mutant checks that it stops (design review G2).
+
+``check-bench-modes-1.3`` runs the top bench's ``one_flow`` from 16 random
+starts and ``contention`` with seeds 1 to 16 in every start mode of the
+simulator and of the Verilator build, the plain unknown start included, and
+every run passes on release 1.3 (run record r26).
+
+The partition's bench passes all 12 runs in the sign-off and at gate level,
+with 30 of 30 mutants and 17 of 20 control mutants caught and 98.95% line
+and 97.86% branch coverage (release 1.2: the same). The top's workload run
+gives 2.000 events per cycle with none lost, 1.807 walk cycles per
+descriptor, an event latency of 12 cycles and no difference between the near
+and far pairs, as release 1.2. Its coverage and mutants are not measured,
+since the sign-off takes them only from a bench whose every run passes. On a
+copy of the tree with the bench's check changed to let the leaving word
+pass, which is not part of the project, the sign-off's function checks gave
+99.9% and 99.2% coverage and 26 of 30 and 16 of 20 mutants (run record r26):
+mutant 8, one clock gate's test enable inverted in ``u_row2``, survives at
+750 ps, where ``overflow`` caught it at 800 ps, which leaves the top at the
+specification's bar.
+
+
+Hand-off and integration
+------------------------
+
+``make handoff`` writes release 1.3 with its notes (REVISION 0x1300, each
+level's islands) and the partition's budgets. The integration notes give
+what differs from release 1.2 (section Release 1.3): the period, the south
+edge's delays, REVISION, the clock insertion delays, and the partition
+budgets for flat timing. ``make handoff-1.2`` writes release 1.2.
+
+
+Not run or not checked in release 1.3
+-------------------------------------
+
+* No release run of ``make signoff`` from a clean checkout was made, so no
+  commit is released as 1.3, and ``check-release-1.3`` does not exist yet.
+* The top's coverage and mutants (design review G2).
+* ``check-release-1.0``, ``-1.1`` and ``-1.2`` did not run in the
+  development build of run r29. Release 1.3 changed two scripts that they
+  use, the island planner (``--unfilled``, ``--cover-pins``) and the flat
+  timing report (periods read from the configuration), both with the
+  released behaviour as their default; the flat report gave release 1.2's
+  verdicts again on its flat sessions.
+* ``walk_turnover`` on release 1.0's RTL (the fault's code is unchanged since
+  1.0, and releases 1.1 and 1.2 fail the same seeds).
+
+
 Release 1.2
 ===========
 

@@ -7,12 +7,27 @@ eight heaviest flows back to the manager. A probe pass reads the live descriptor
 that a heavy standing flow is compared with THRESHOLD even when its own updates were not sampled. It is built
 in ASAP7 at 1.25 GHz (800 ps) as one top level, `occupancy_sampler`, with four hardened copies of one
 partition, `sketch_row`, 35 SRAM macros and a thermal and voltage sensor macro. The chip carries 16 instances.
+Release 1.3 is a 750 ps (1.333 GHz) grade of the same block in the same outline and pins.
 
-![Top level after routing](doc/images/top_route.png)
+![Top level of release 1.3 after routing](doc/images/top_route_750.png)
 
-The picture is the routed top of release 1.2 (the metal-only ECO layout of run r19, which the release run r20
-rebuilt byte for byte): the four partitions as blocks in R0, MY, MX and R180, the sensor at the centre, the
-candidate SRAMs north of it, and the spine's logic, spare islands and power grid between them.
+The picture is the routed top of release 1.3 (development build, run record r29): the four partitions as
+blocks in R0, MY, MX and R180, the sensor at the centre, the candidate SRAMs north of it, and the spine's
+logic, spare islands and power grid between them. Release 1.2's routed top is `doc/images/top_route.png`.
+
+**Release 1.3 (development build, not yet released): a 750 ps grade of release 1.2.** It keeps release 1.2's
+function, outlines, pins, pin order and layers, with REVISION 0x1300, and both levels are laid out anew from RTL
+on all layers at 750 ps, with spare islands planned on each level's first placement (22 in the partition, 36
+at the top). The partition's port budgets were set again for 750 ps, and the top gained a timing repair on its
+routed layout (run records r27 and r29). One fault of release 1.2 showed at the new period: a candidate table
+refresh could start in the cycle of its slot's final request and insert a key into the freed slot after its
+end-of-table report, which `eco/r13/40_refresh_final.patch` fixes (design review G1, r28). The minimum tree's
+`slow_id`, whose missing reset made the top lose probes from a four-state unknown start (r24), now resets (r26).
+In the development build of commit `9fd4bef` the partition gives SIGNOFF PASS (+28.7 ps setup at SS, +13.6 ps
+hold at FF) and the top SIGNOFF OPEN (+15.4 and +10.1 ps): 26 of its checks pass, and its bench, coverage,
+mutant and gate-level checks stand open on one run of the locked testbench, which fails on release 1.2's RTL as
+well (What is open). The release notes (section Release 1.3) give every figure. The release run of `make
+signoff` from a clean checkout is still to be made.
 
 **Release 1.2 (commit `7384944`, release run r20): spare cells at both levels, and the single-instance ring
 reset fixed in metal only.** The base layers of release 1.2, the spare base, are release 1.1's logic with a REVISION register at every node
@@ -46,12 +61,24 @@ release 1.0, and `make signoff` checks that releases 1.0, 1.1 and 1.2 rebuild to
 
 ## Targets and results
 
-The rows for release 1.2 come from its release run r20 (commit `7384944`), and the other rows from release 1.1's
-release run r18 (commit `9562ef0`), whose figures release 1.2 did not move unless its rows say so. The figures
-that release 1.1 did not move are those of release 1.0.
+The rows for release 1.3 come from the development build of commit `9fd4bef` (run record r29), not yet from a
+release run. The rows for release 1.2 come from its release run r20 (commit `7384944`), and the other rows from
+release 1.1's release run r18 (commit `9562ef0`), whose figures release 1.2 did not move unless its rows say so.
+The figures that release 1.1 did not move are those of release 1.0.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
+| Core clock, release 1.3 | 750 ps at both levels | partition +28.7 ps setup at SS, +13.6 ps hold at FF; top +15.4 and +10.1 ps | r29 |
+| Sign-off, release 1.3 | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN, 26 checks pass, 4 open on one bench run (What is open) | r29 |
+| Top bench at 750 ps | every run passes | 11 of 12 runs pass in the sign-off and at gate level; `resets` seed 7 fails on the locked bench's ring reset check (design review G2, pending); `walk_turnover` seeds 1 to 16 pass after the refresh fix (G1) | r29 |
+| Mutants and coverage, release 1.3 | 26 of 30 and 14 of 20; 90% each | partition 30 and 17, 99.0% and 97.9%; top not measured, since the sign-off takes them only from a bench whose every run passes (G2) | r29 |
+| Partition budgets at the top, release 1.3 | every copy within its budgets | all 32 func and 36 shift groups within; closest `u_row2` broadcast 63.4% of 65%, earliest broadcast 28.3 ps after the mean clock at FF against the 22.5 ps counted on | flat timing, r29 |
+| Flat timing, release 1.3 | met in both modes | +15.7 ps setup at SS, +10.1 ps hold at FF in func mode | flat timing, r29 |
+| SLVT share, release 1.3 | at most 32% per level | 18.2% (partition), 11.3% (top) | routed top check, r29 |
+| Outline, pins and pin order, release 1.3 | release 1.2's | equal to release 1.2's final DEFs at both levels (`frozen` with ports, pins, pin order and outline) | r29 |
+| Static IR drop, release 1.3 | 1.0% partition, 1.5% top, 2% VDDA | partition 0.45%; top VDD 1.21%, VSS 1.28%, VDDA 0.06% | r29 |
+| Spare reach, release 1.3 | every standard cell within 30 um of a complete island | worst 26.8 um (partition, 22 islands), 26.0 um (top, 36 islands) | spare reach check, r29 |
+| Unknown start, release 1.3 | no probe lost | 0 lost from the unknown start in `one_flow` and `contention`, every one of 132 runs passes | r26 |
 | Spare reach | every standard cell within 30 um (Manhattan) of a complete island | worst 26.4 um (partition, 24 islands), 26.9 um (top, 31 islands); fails with the central island removed | spare reach check, r20 |
 | Ring-domain spares beside the ring node | at least two within 20 um | two at 1.6 and 1.9 um (partition), 0.7 and 1.3 um (top) | spare reach check, r20 |
 | E1 fixed in metal only | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0 at both levels, `frozen` with `base_layers` passed; nets rerouted 19 (partition) and 52 (top) | r20 |
@@ -90,7 +117,30 @@ bench check read from the workload run.
 
 ## What is open
 
-Nothing stands in `signoff/pending`. These items are open or listed as weaknesses:
+`signoff/pending` holds four rows, all of release 1.3's top and all from one run of the locked testbench:
+
+- The top bench's `resets` run with seed 7 fails at 750 ps on its check that `ring_out_valid` is low at every
+  falling `ring_clk` edge of a ring reset. The bench asserts the reset 0 to 9.9 ns after a falling edge, and
+  `ring_out_valid` comes from its register alone and falls at the first rising edge in reset, so that the word
+  on `ring_out` when the reset asserts leaves whole, as the interface description says (design review R5). A
+  reset asserted in the second half of a cycle leaves that word at the next falling edge. Release 1.2's own
+  bench build fails `resets` seeds 2 to 6 and 8 to 11 of 1 to 12 in the same way at 800 ps, and seed 7 passed
+  there by its draw. The design keeps R5's behaviour (design review G2). The same run fails the gate-level
+  check, and the sign-off takes coverage and mutants only from a bench whose every run passes, so the top's
+  coverage and mutants of release 1.3 are not measured. The testbench is locked for this release.
+
+Release 1.3 is otherwise open in these points:
+
+- No release run: `make signoff` of release 1.3 has not yet run from a clean checkout, so no commit is
+  released as 1.3 and `check-release-1.3` does not exist yet.
+- Releases 1.0 to 1.2 carry design review G1. A refresh of the candidate table that starts in the cycle of its
+  slot's final request reads the freed slot's oldest key, inserts it after the end-of-table report, and leaves
+  the entry valid for the next queue that takes the slot. Their benches pass at 800 ps with their sign-off
+  seeds, and `walk_turnover` fails at 750 ps (seeds 1, 4, 5, 7, 14, 15 and 16 of 1 to 16) and at 800 ps with
+  seeds 39 and 45 (run records r26 and r28). Release 1.3 fixes it.
+- The partition's broadcast inputs now set its worst setup path (+28.7 ps at SS), and the closest copies keep
+  about 18 ps of their 65% in flat timing. The top's routed repair clocks the walker's link response registers
+  through one buffer each (release notes, section Closure), which the other releases do not do.
 
 - Three goals of release 1.2 were missed at the first runs and set again from them, each with its reason in the
   configuration (release notes, section Frozen figures against their goals): the spare base's cells added,
@@ -108,15 +158,16 @@ Nothing stands in `signoff/pending`. These items are open or listed as weaknesse
   back and resets every instance together. After a reset of every instance all 80 nodes answer code 5, and on
   the chain of 16 each such reset cost 6 to 17 go-backs and 754 to 2,260 frames sent again. No bench drives a
   pulse shorter than two ring cycles (review R8), which is left to the rule.
-- From an unknown start in the simulator's four-state mode the top's bench loses probes in 10 of its 12 runs,
+- In releases 1.0 to 1.2, from an unknown start in the simulator's four-state mode the top's bench loses probes in 10 of its 12 runs,
   and no start of zeros and ones loses one (run record r24). The minimum tree's `slow_id` has no reset, because
   `slow_valid` qualifies it, and `candidates = done & ~({..., slow_valid} << slow_id)` reads it through a shift.
   A shift by an unknown amount is unknown in every bit, so `slow_load` stays unknown, the slow path never loads
   and each probe that completes through it is counted lost when its id returns. Silicon takes 0 or 1 there, and
   with `slow_id` forced to each of its 16 values, or the minimum tree started in two states, every run passes.
-  The smallest case is four lines (r24), and it behaves the same in Icarus Verilog. The design is not changed.
-  `make check-bench-modes`, part of `make signoff`, runs `one_flow` from 16 random starts and `contention` with
-  seeds 1 to 16 in every other start mode, which pass, and the unknown start as this listed miss.
+  The smallest case is four lines (r24), and it behaves the same in Icarus Verilog. Release 1.3 resets
+  `slow_id`, and `make check-bench-modes-1.3`, part of `make signoff`, passes every start mode there, the
+  unknown start included (r26). `make check-bench-modes`, part of `make signoff-1.2`, runs release 1.2 with the
+  unknown start as this listed miss.
 - The partition's bench draws two values from one random source in one call in six places, so the simulator
   and the sign-off's Verilator build give it different stimulus (r23). Its runs pass in both.
 - A controller written for release 1.0 cannot drive a 1.1 or 1.2 chain. From release 1.2 REVISION tells the
@@ -162,19 +213,19 @@ The test command, which CI runs, is
     make -j 4 ci
 
 It runs the sign-off command's function checks (design description, bench, coverage and mutants) of both levels
-of release 1.2 on its patched RTL, the four-state check of that RTL, the chained-ring runs of releases 1.1 and
+of release 1.3 on its patched RTL, the four-state check of that RTL, the chained-ring runs of releases 1.1 and
 1.2 (every reset case on the chain of 3, and instance 1 on the chain of 16) with the reset cases of the first
 instance, instance 1 and the last that must fail on the spare base's ring node, the REVISION patch of both spare base
 levels and the ring patch of both release 1.1 levels from their syntheses, the reference model's tests, the
 partition from RTL through placement with its floorplan and scan check, the equivalence proof of the placed
 partition against its RTL, the top placed against the routed partition's views with its floorplan check (also run
 on a bad floorplan, which it must fail), the sensor's views against its data sheet, the early constraint checks of
-both levels on their placements, and the flat budget verdict on a case that it must fail. The function and
-four-state checks of releases 1.0 and 1.1 and of the spare base are left out, since they ran at their sign-off on
-RTL that `rtl/` and the patches now hold. The function checks run beside the layout flow on every core of the
-machine (`SIGNOFF_CORES`, `nproc` by default), while the layout flow keeps four threads so that its results
-repeat. On a clean clone of commit `de5d420`, `.ci/run` passed in 16 minutes (987 s) on the machine's 15 cores with
-nothing else running. The CI of release 1.1 took 12 minutes.
+both levels on their placements, and the flat budget verdict on a case that it must fail. The top's function check
+of release 1.3 ends SIGNOFF PARTIAL with its bench, coverage and mutant rows in `signoff/pending` (see What is
+open). The function and four-state checks of releases 1.0 to 1.2 and of the spare base are left out, since they
+ran at their sign-off on RTL that `rtl/` and the patches now hold. The function checks run beside the layout flow
+on every core of the machine (`SIGNOFF_CORES`, `nproc` by default), while the layout flow keeps four threads so
+that its results repeat. CI_TIME
 
 Each of the project's own checks was seen to fail on a bad input once, as run record r09 shows, and its `test-*`
 target repeats that run.
@@ -185,46 +236,47 @@ The design is signed off by
 
     make signoff
 
-It builds release 1.0 of both levels from RTL to GDS with its views, applies the release 1.1 ring ECO to the
-partition and then to the top, builds the spare base of both levels on the release 1.1 layouts (`build/LEVEL_spare`:
-the REVISION patch, the islands, routing, fill, final reports, GDS and views), and then release 1.2 on the spare
-base (`build/LEVEL_metal`: the metal-only patch, its rewiring and routing, GDS and views), the partition first each
-time. It then runs in sequence:
+It rebuilds releases 1.0, 1.1 and 1.2 as `make signoff-1.2` does (release 1.0 from RTL, the release 1.1 ring ECO,
+the spare base and the metal-only release 1.2), and builds release 1.3 anew from RTL at 750 ps
+(`make r13-layouts`: `build/sketch_row_750` and `build/occupancy_sampler_750`, with the floorplan, grid and
+first placement in each level's `pre/`, then the spare islands, scan, the clock trees, repair, routing, the
+routed repair, fill, final reports, GDS, views and the constraints of each mode), the partition first. It then
+runs in sequence:
 
-1. the spare base's whole sign-off, the partition's into `build/signoff/sketch_row_spare`, where the top's
-   `levels` check reads it, then the top's,
-2. release 1.2's whole sign-off, the partition's and then the top's,
-3. the project's own checks of the spare base and of release 1.2: scan-chain checks of both levels, scan shift
-   simulation through every chain, the four-state simulation of the patched RTL, flat timing with the verdict on
-   every copy's budgets, clock slew at every pin of each clock tree at each corner and mode, interface skew, the
-   routed-top geometry with utilization, channels and the SLVT share of both levels, the views, the scan input
-   check and the spare reach check of each, and then the floorplan checks, the check that releases 1.0, 1.1 and 1.2
-   rebuilt to the final DEFs of their release runs r14, r18 and r20, the failing cases of the reach check and
-   of the metal-only ECO (a patch that needs more spares than are within reach), and the
-   chained-ring runs of releases 1.1 and 1.2 (every reset case on chains of 3 and 16) with the reset cases that
-   must fail on the spare base's node, the top's bench in every start mode (`check-bench-modes`, run record
-   r24), and `walk_races` on release 1.2 and on five wrong steps of the lookup window's count
-   (`test-walk-window`, r22).
+1. release 1.3's whole sign-off, the partition's into `build/signoff/sketch_row_750`, where the top's `levels`,
+   power and IR checks read it, then the top's,
+2. the project's own checks of release 1.3: scan-chain checks of both levels, scan shift simulation through
+   every chain, the four-state simulation of the patched RTL, flat timing with the verdict on every copy's
+   budgets (and its failing case on the broadcast's least delay), clock slew at every pin of each clock tree at
+   each corner and mode, interface skew, the routed-top geometry with utilization, channels and the SLVT share
+   of both levels, the views, the scan input check, the spare reach check of each level and the floorplan
+   checks of both first placements,
+3. the checks that releases 1.0, 1.1 and 1.2 rebuilt to the final DEFs of their release runs r14, r18 and r20,
+   the sensor's views, the failing case of the reach check, and the top's bench in every start mode on release
+   1.3 (`check-bench-modes-1.3`, run record r26).
 
 Every step runs even where an earlier one failed, except that nothing runs after a failed build. The last lines
 list each step's verdict, which `build/signoff/summary.tsv` also holds, and the target fails unless every level
-gives SIGNOFF PASS and every own check passes. In run r25, on 15 cores, `make signoff` took 3 h 43 min: 13
-minutes for the release 1.0 builds, 8 for the release 1.1 ECO, 12 for the spare base and 20 for release 1.2, 24
-and 37 minutes for the whole sign-offs of the spare base (partition, then top), 21 and 35 for those of release
-1.2, and 51 for the 49 own checks, among them 9 for the metal-only ECO's failing case, 8 for the chained-ring
-reset cases, 7 for the start modes and 8 for the lookup window case. Set `SIGNOFF_CORES` for the sign-off runs,
-`SIGNOFF_FLAGS=--record` after a change that moves the recorded figures, and `SIGNOFF_LOCK` to a lock file when
-only one whole sign-off may run on the machine at a time. The sign-off configurations read the layouts under
-`build/`, so you must keep `BUILD` at its default (`build` may be a link). `make signoff-1.1` and `make
-signoff-1.0` run the sign-off of releases 1.1 and 1.0 as they were released.
+gives SIGNOFF PASS and every own check passes, so with release 1.3's top at SIGNOFF OPEN it fails today. No
+release run of release 1.3 has been made. In run r25, on 15 cores, `make signoff` of release 1.2 took 3 h 43 min:
+13 minutes for the release 1.0 builds, 8 for the release 1.1 ECO, 12 for the spare base and 20 for release 1.2,
+24 and 37 minutes for the whole sign-offs of the spare base (partition, then top), 21 and 35 for those of release
+1.2, and 51 for the 49 own checks. In the development build (run record r29) the 1.3 partition took about 12 minutes
+and the top about 25 on four threads each, and their whole sign-offs 30 minutes on 5 cores and 27 on 14, beside
+other runs. Set `SIGNOFF_CORES`
+for the sign-off runs, `SIGNOFF_FLAGS=--record` after a change that moves the recorded figures, and
+`SIGNOFF_LOCK` to a lock file when only one whole sign-off may run on the machine at a time. The sign-off
+configurations read the layouts under `build/`, so you must keep `BUILD` at its default (`build` may be a link).
+`make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` run the sign-off of releases 1.2, 1.1 and 1.0 as
+they were released.
 
 ### Hand-off
 
     make handoff
 
-builds what is missing and writes release 1.2 to `build/handoff/`, from the metal-only ECO's layouts, with a
-folder for each level, one for the sensor and the hand-off notes (`make handoff-1.1` and `make handoff-1.0` write
-the earlier releases from their own layouts):
+builds what is missing and writes release 1.3 to `build/handoff/`, from its layouts, with a folder for each
+level, one for the sensor and the hand-off notes (`make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0`
+write the earlier releases from their own layouts):
 
 | Files | Contents |
 |---|---|
@@ -232,6 +284,7 @@ the earlier releases from their own layouts):
 | `LEVEL.lef`, `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | abstract and timing views |
 | `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` | parasitics of each corner |
 | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints of each mode, as plain SDC written from the final layout |
+| `sketch_row/budgets/` | the partition's port budgets, as its constraints and sign-off configuration hold them (release 1.3) |
 | `pvt_sensor/` | the sensor's LEF, Liberty at ss, tt and ff, netlist stub and simulation model |
 | `NOTES.rst` | REVISION's value, each level's spare islands with their places and their free and used cells, and how to run the next metal-only change |
 | `manifest.tsv` | every file with its sha256 and size, the stage log that made it, the commit and the run name |
@@ -260,6 +313,10 @@ each of which must fail on its lookup window check (run record r22). `make
 eco-budgets-trial` runs the top's budget repair on a copy of the routed top (`BUDGET_FROM`, `BUDGET_SPEF`), and
 `make eco-budgets-flat` times its result flat. `make test-flat-budgets`, part of CI, shows the flat budget
 verdict failing on a committed case.
+For release 1.3, `make r13-tree` writes the patched copy, `make layout-LEVEL-750` builds a level,
+`make 750-CHECK` runs one of the release's own checks on its layouts, `make check-spares-LEVEL-750` and
+`make check-floorplan-LEVEL-750` run its reach and floorplan checks, `make path-classes-750` reports the paths by
+class on both levels' global routes, and `make image-routed-occupancy_sampler-750` draws the routed top.
 `make trial-750` synthesises release 1.2's RTL for a 750 ps core clock and takes both levels through global route
 on the released floorplans and stage scripts, into `build/trial750/` (run record r21). `make trial-PS
 TRIAL_PERIOD_PS=PS` tries another period.
@@ -274,7 +331,7 @@ Verilator, KLayout, rumur (for `make model`) and Python 3.11 with pytest. The AS
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, locked, one module per file; `rtl/lib/` holds the SRAM, clock gate and synchroniser wrappers |
-| `eco/` | the release 1.1 change as patches to a copy of `rtl/`, `tb/`, `model/` and `models/`; `eco/spare/` and `eco/metal/` hold those of the spare base and of release 1.2 |
+| `eco/` | the release 1.1 change as patches to a copy of `rtl/`, `tb/`, `model/` and `models/`; `eco/spare/`, `eco/metal/` and `eco/r13/` hold those of the spare base, release 1.2 and release 1.3 |
 | `models/`, `views/` | simulation models of the macros, and the sensor's LEF, Liberty and netlist stub |
 | `tb/` | the self-checking testbenches of both levels and the four-state check, as in release 1.0 |
 | `model/` | reference model, pending-table queue model, Murphi models |
