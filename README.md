@@ -78,6 +78,7 @@ The figures that release 1.1 did not move are those of release 1.0.
 | Outline, pins and pin order, release 1.3 | release 1.2's | equal to release 1.2's final DEFs at both levels (`frozen` with ports, pins, pin order and outline) | r29 |
 | Static IR drop, release 1.3 | 1.0% partition, 1.5% top, 2% VDDA | partition 0.45%; top VDD 1.21%, VSS 1.28%, VDDA 0.06% | r29 |
 | Spare reach, release 1.3 | every standard cell within 30 um of a complete island | worst 26.8 um (partition, 22 islands), 26.0 um (top, 36 islands) | spare reach check, r29 |
+| Workload at 750 ps, release 1.3 | 2 events per cycle, 0 lost, at most 2 walk cycles per descriptor, latency at most 14 cycles, near = far | 2.000, 0 lost, 1.807, 12 cycles, difference 0 | bench workload, r29 |
 | Unknown start, release 1.3 | no probe lost | 0 lost from the unknown start in `one_flow` and `contention`, every one of 132 runs passes | r26 |
 | Spare reach | every standard cell within 30 um (Manhattan) of a complete island | worst 26.4 um (partition, 24 islands), 26.9 um (top, 31 islands); fails with the central island removed | spare reach check, r20 |
 | Ring-domain spares beside the ring node | at least two within 20 um | two at 1.6 and 1.9 um (partition), 0.7 and 1.3 um (top) | spare reach check, r20 |
@@ -225,7 +226,8 @@ of release 1.3 ends SIGNOFF PARTIAL with its bench, coverage and mutant rows in 
 open). The function and four-state checks of releases 1.0 to 1.2 and of the spare base are left out, since they
 ran at their sign-off on RTL that `rtl/` and the patches now hold. The function checks run beside the layout flow
 on every core of the machine (`SIGNOFF_CORES`, `nproc` by default), while the layout flow keeps four threads so
-that its results repeat. CI_TIME
+that its results repeat. On a clean clone of commit `9fd4bef`, `.ci/run` passed in 10 minutes (581 s) on the
+machine's 15 cores, the last minutes of a sign-off run beside it. The CI of release 1.2 took 16 minutes.
 
 Each of the project's own checks was seen to fail on a bad input once, as run record r09 shows, and its `test-*`
 target repeats that run.
