@@ -34,7 +34,7 @@ link response 375 ps, link requests and reports 300 ps). The ring (10 ns and
 4.5 ns), the shift period (5 ns), the uncertainties (24 ps setup, 10 ps hold),
 the 5% derates (10% on the SRAMs, the register files and the sensor) and the
 repair margins (partition 60 ps setup and 12 ps hold, top 5 ps hold) are
-release 1.2's. The partition's port budgets were set again for 750 ps, and
+release 1.2's, and the top's new routed repair keeps 12 ps of setup. The partition's port budgets were set again for 750 ps, and
 the top gained a timing repair on its routed layout, as the partition has
 had since release 1.0. Spare islands are planned on each level's first
 placement (``scripts/spare_plan.py --unfilled``, ``flow/LEVEL/spares.tcl``),
