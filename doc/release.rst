@@ -278,12 +278,13 @@ Not run or not checked in release 1.3
 * No release run of ``make signoff`` from a clean checkout was made, so no
   commit is released as 1.3, and ``check-release-1.3`` does not exist yet.
 * The top's coverage and mutants (design review G2).
-* ``check-release-1.0``, ``-1.1`` and ``-1.2`` did not run in the
-  development build of run r29. Release 1.3 changed two scripts that they
-  use, the island planner (``--unfilled``, ``--cover-pins``) and the flat
-  timing report (periods read from the configuration), both with the
-  released behaviour as their default; the flat report gave release 1.2's
-  verdicts again on its flat sessions.
+* The earlier releases' own checks were not run again. Release 1.3 changed
+  two scripts that they use, the island planner (``--unfilled``,
+  ``--cover-pins``) and the flat timing report (periods read from the
+  configuration), both with the released behaviour as their default. In the
+  development build after run r29 the island plans of the spare base came
+  out as released, ``check-release-1.0``, ``-1.1`` and ``-1.2`` passed, and
+  the flat report gave release 1.2's verdicts again on its flat sessions.
 * ``walk_turnover`` on release 1.0's RTL (the fault's code is unchanged since
   1.0, and releases 1.1 and 1.2 fail the same seeds).
 

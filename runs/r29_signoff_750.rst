@@ -134,7 +134,8 @@ both first placements.
 Not run or not checked
 ----------------------
 
-This is the development build, not a release run from a clean checkout. The checks that releases 1.0 to 1.2
-rebuild to their released final DEFs were not run here. ``check-bench-modes-1.3`` ran again on the final tree,
+This is the development build, not a release run from a clean checkout. After the sign-off, the same build
+ran ``check-release-1.2``, ``-1.1`` and ``-1.0``, which remade the earlier releases' island plans, fill and final
+stages with the changed scripts, and all three passed. ``check-bench-modes-1.3`` ran again on the final tree,
 with the refresh fix, and all 132 runs passed in 10 min 43 s on three jobs, the unknown start losing no probe.
 The top's coverage and mutants were not measured (design review G2).
