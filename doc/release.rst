@@ -45,12 +45,16 @@ clock tree and scan chain like any other flop.
 Status of release 1.3
 ---------------------
 
-Release 1.3 is not released yet, since no release run of ``make signoff``
-from a clean checkout has been made. In the development build of run r29
-(commit ``9fd4bef``) the partition gives SIGNOFF PASS and the top SIGNOFF
-OPEN, with the four rows of ``signoff/pending`` that one run of the locked
-testbench leaves open (section Tests of release 1.3). Every own check of
-release 1.3 passes there.
+Release 1.3 is commit ``d56a0c8``. Its release run r30 ran ``make signoff``
+from a clean clone of that commit in 1 h 33 min on 15 cores. The partition
+gives SIGNOFF PASS and is signed off. The top gives SIGNOFF OPEN and is not
+signed off, since one run of the locked testbench fails and leaves the four
+rows of ``signoff/pending`` open (section Tests of release 1.3). Every other
+step of the run passed, the own checks of release 1.3 and the rebuild checks
+of releases 1.0 to 1.2 among them. The final DEFs of r30 equal those of the
+development build of run r29 byte for byte, and every sign-off figure
+repeated, so the figures below hold for both runs. ``check-release-1.3``
+compares later builds with r30's final DEFs (``runs/r30_defs.sha256``).
 
 .. list-table::
    :header-rows: 1
@@ -275,16 +279,16 @@ budgets for flat timing. ``make handoff-1.2`` writes release 1.2.
 Not run or not checked in release 1.3
 -------------------------------------
 
-* No release run of ``make signoff`` from a clean checkout was made, so no
-  commit is released as 1.3, and ``check-release-1.3`` does not exist yet.
+* The top's sign-off of release 1.3 is open on one locked bench run (design
+  review G2), so ``make signoff`` ends ``signoff: FAIL`` on that step alone.
 * The top's coverage and mutants (design review G2).
 * The earlier releases' own checks were not run again. Release 1.3 changed
   two scripts that they use, the island planner (``--unfilled``,
   ``--cover-pins``) and the flat timing report (periods read from the
-  configuration), both with the released behaviour as their default. In the
-  development build after run r29 the island plans of the spare base came
-  out as released, ``check-release-1.0``, ``-1.1`` and ``-1.2`` passed, and
-  the flat report gave release 1.2's verdicts again on its flat sessions.
+  configuration), both with the released behaviour as their default. In run
+  r30 ``check-release-1.0``, ``-1.1`` and ``-1.2`` passed, so their final
+  DEFs are as released, and in the development build after run r29 the flat
+  report gave release 1.2's verdicts again on its flat sessions.
 * ``walk_turnover`` on release 1.0's RTL (the fault's code is unchanged since
   1.0, and releases 1.1 and 1.2 fail the same seeds).
 

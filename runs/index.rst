@@ -331,3 +331,14 @@ SRAM views are estimates.
      - clean (sign-off drc)
      - 45,986 (18.2% SLVT), 42,785 (11.3% SLVT)
      - 124.4 x 146.3 um, 335.2 x 307.5 um
+   * - r30
+     - both
+     - release run of release 1.3: ``make signoff`` from a clean clone of ``d56a0c8`` in 1 h 33 min, partition
+       SIGNOFF PASS, top SIGNOFF OPEN on the pending bench run (G2), every other step passes, final DEFs equal r29's
+     - +28.7 (partition), +15.4 (top), sign-off at SS
+     - 0, 0
+     - +13.6, +10.1 (FF)
+     - no overflow
+     - clean (sign-off drc)
+     - 45,986 (18.2% SLVT), 42,785 (11.3% SLVT)
+     - 124.4 x 146.3 um, 335.2 x 307.5 um
