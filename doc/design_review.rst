@@ -651,3 +651,22 @@ release 1.2 that the new period's stimulus showed.
      - ``slow_id`` resets with the core reset.
      - ``check-bench-modes-1.3``, every start mode (run record r26)
      - fixed
+   * - G7
+     - With the ring reset check of G2 changed on a copy, the top's bench
+       passes every run but catches 25 of 30 mutants, one short of the
+       specification's 26. Number 22, ``probe_busy[19]`` stuck at 0 in the
+       spine, lets slot 19 settle and send its final reports while a probe
+       of that slot is still in the spine. Release 1.2's bench caught it
+       only through the G1 fault, which the earlier settle reaches, and no
+       run shows its own effect at 0.75 or 0.8 ns. Number 8 survives at
+       0.75 ns, as run r26 found.
+     - moderate
+     - None in the design, which is not changed to remove a mutant. A run
+       that ends one slot's drain while a probe of the same slot is in the
+       spine, and checks that slot's reports and the next queue to take
+       it, would be the better test; the testbench is locked for this
+       release, so none was added. Whether number 22 is equivalent was not
+       examined.
+     - the sign-off's mutant check on the copy, and the mutant made by
+       hand on the trees of releases 1.2 and 1.3 (run record r31)
+     - open

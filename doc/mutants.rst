@@ -200,3 +200,43 @@ modules and 97, 99, 100 and 104 in control at the top, and 90, 105 and 109 in
 the partition. None of them lies in the ring node, which the metal-only
 change patches, or in the REVISION read.
 
+
+
+Release 1.3
+===========
+
+Release 1.3 draws its mutants from its patched RTL under ``build/r13/tree``.
+The partition caught 30 of 30 and 17 of 20 in control in its sign-off (run
+r30). The top's sign-off
+runs no mutants, since one run of the locked bench fails (design review G2).
+On a copy whose bench lets the word leaving ``ring_out`` at a ring reset pass,
+the top caught 25 of 30 and 16 of 20 (run r31), one short of the bar over all
+modules. Its survivors are release 1.2's, numbers 13, 23 and 29 over all
+modules and 97, 99, 100 and 104 in control, with the same reasons, and two
+more:
+
+.. list-table:: Top survivors of release 1.3 beside release 1.2's
+   :header-rows: 1
+   :widths: 6 24 30 40
+
+   * - Number
+     - Module, line
+     - Change
+     - Status
+   * - 8
+     - ``clock_gate``, 9
+     - in ``u_row2``, the test enable of one pending-table fields gate
+       inverted at its SE pin
+     - survives at 750 ps; ``overflow`` catches it at 800 ps (run r26).
+       With the test enable at 1 the gate passes every clock edge, so the
+       entry's fields load at every cycle. It was not examined further.
+   * - 22
+     - ``spine``, 277
+     - bit 19 of ``probe_busy`` stuck at 0
+     - survives. Slot 19 can settle and send its final reports while a
+       probe of that slot is in the spine. Release 1.2's bench caught it
+       only through the G1 fault, which the earlier settle reaches, and
+       with the refresh fix no run shows its own effect at 750 or 800 ps
+       (run r31). No run ends a drain with a probe of the same slot in the
+       spine and checks the slot's next queue; the bench is locked for this
+       release. Whether the mutant is equivalent was not examined.

@@ -258,12 +258,18 @@ gives 2.000 events per cycle with none lost, 1.807 walk cycles per
 descriptor, an event latency of 12 cycles and no difference between the near
 and far pairs, as release 1.2. Its coverage and mutants are not measured,
 since the sign-off takes them only from a bench whose every run passes. On a
-copy of the tree with the bench's check changed to let the leaving word
-pass, which is not part of the project, the sign-off's function checks gave
-99.9% and 99.2% coverage and 26 of 30 and 16 of 20 mutants (run record r26):
-mutant 8, one clock gate's test enable inverted in ``u_row2``, survives at
-750 ps, where ``overflow`` caught it at 800 ps, which leaves the top at the
-specification's bar.
+copy of release 1.3's tree with the bench's check changed to let the leaving
+word pass, which is not part of the project, the sign-off's function checks
+passed every bench run and gave 99.9% line and 99.2% branch coverage and 16
+of 20 control mutants, but 25 of 30 mutants over all modules, one short of
+the specification's 26 (run record r31, design review G7). Beside release
+1.2's three survivors, mutant 8, one clock gate's test enable inverted in
+``u_row2``, survives at 750 ps, where ``overflow`` caught it at 800 ps, and
+mutant 22, ``probe_busy[19]`` stuck at 0 in the spine, survives at both
+periods: release 1.2's bench caught it only through the G1 fault, which
+release 1.3 fixes. Dropping the G2 check alone would therefore still leave
+the top's mutant check open. An earlier copy with a first form of the
+refresh fix had given 26 of 30 (run record r26).
 
 
 Hand-off and integration
@@ -281,7 +287,8 @@ Not run or not checked in release 1.3
 
 * The top's sign-off of release 1.3 is open on one locked bench run (design
   review G2), so ``make signoff`` ends ``signoff: FAIL`` on that step alone.
-* The top's coverage and mutants (design review G2).
+* The top's coverage and mutants (design review G2). On a copy with the
+  G2 check changed the mutants miss the bar by one (design review G7).
 * The earlier releases' own checks were not run again. Release 1.3 changed
   two scripts that they use, the island planner (``--unfilled``,
   ``--cover-pins``) and the flat timing report (periods read from the

@@ -342,3 +342,15 @@ SRAM views are estimates.
      - clean (sign-off drc)
      - 45,986 (18.2% SLVT), 42,785 (11.3% SLVT)
      - 124.4 x 146.3 um, 335.2 x 307.5 um
+   * - r31
+     - occupancy_sampler
+     - function checks of release 1.3's top on a copy with the bench's ring reset check changed (G2): every run
+       passes, coverage 99.9% and 99.2%, control mutants 16 of 20, mutants 25 of 30 against the bar of 26; number
+       22 was caught in release 1.2 only through the G1 fault (G7)
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
