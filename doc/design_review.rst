@@ -656,17 +656,16 @@ release 1.2 that the new period's stimulus showed.
        passes every run but catches 25 of 30 mutants, one short of the
        specification's 26. Number 22, ``probe_busy[19]`` stuck at 0 in the
        spine, lets slot 19 settle and send its final reports while a probe
-       of that slot is still in the spine. Release 1.2's bench caught it
-       only through the G1 fault, which the earlier settle reaches, and no
-       run shows its own effect at 0.75 or 0.8 ns. Number 8 survives at
-       0.75 ns, as run r26 found.
+       of that slot is still in the spine. Release 1.2's sign-off run of
+       ``walk_turnover`` (seed 5) caught it only through the G1 fault. On
+       release 1.3 ``walk_turnover`` catches it with 24 of seeds 1 to 32 at
+       0.75 ns and 5 of 32 at 0.8 ns, but not with seed 5. Number 8
+       survives at 0.75 ns, as run r26 found.
      - moderate
-     - None in the design, which is not changed to remove a mutant. A run
-       that ends one slot's drain while a probe of the same slot is in the
-       spine, and checks that slot's reports and the next queue to take
-       it, would be the better test; the testbench is locked for this
-       release, so none was added. Whether number 22 is equivalent was not
-       examined.
+     - None in the design, which is not changed to remove a mutant. More
+       ``walk_turnover`` runs in the sign-off's list would be the better
+       test; the testbench's runs and seeds are locked for this release,
+       so none was added.
      - the sign-off's mutant check on the copy, and the mutant made by
        hand on the trees of releases 1.2 and 1.3 (run record r31)
      - open

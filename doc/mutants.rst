@@ -233,10 +233,10 @@ more:
    * - 22
      - ``spine``, 277
      - bit 19 of ``probe_busy`` stuck at 0
-     - survives. Slot 19 can settle and send its final reports while a
-       probe of that slot is in the spine. Release 1.2's bench caught it
-       only through the G1 fault, which the earlier settle reaches, and
-       with the refresh fix no run shows its own effect at 750 or 800 ps
-       (run r31). No run ends a drain with a probe of the same slot in the
-       spine and checks the slot's next queue; the bench is locked for this
-       release. Whether the mutant is equivalent was not examined.
+     - survives the sign-off's runs. Slot 19 can settle and send its final
+       reports while a probe of that slot is in the spine. Release 1.2's
+       ``walk_turnover`` seed 5 caught it only through the G1 fault. On
+       release 1.3 ``walk_turnover`` catches it with 24 of seeds 1 to 32 at
+       750 ps, each with a key reported for a queue that no slot holds, but
+       not with seed 5 (run r31). More ``walk_turnover`` runs would catch
+       it; the bench's runs and seeds are locked for this release.

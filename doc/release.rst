@@ -265,10 +265,11 @@ of 20 control mutants, but 25 of 30 mutants over all modules, one short of
 the specification's 26 (run record r31, design review G7). Beside release
 1.2's three survivors, mutant 8, one clock gate's test enable inverted in
 ``u_row2``, survives at 750 ps, where ``overflow`` caught it at 800 ps, and
-mutant 22, ``probe_busy[19]`` stuck at 0 in the spine, survives at both
-periods: release 1.2's bench caught it only through the G1 fault, which
-release 1.3 fixes. Dropping the G2 check alone would therefore still leave
-the top's mutant check open. An earlier copy with a first form of the
+mutant 22, ``probe_busy[19]`` stuck at 0 in the spine, survives the
+sign-off's runs: release 1.2's ``walk_turnover`` seed 5 caught it only
+through the G1 fault, which release 1.3 fixes, and ``walk_turnover`` catches
+it with 24 of seeds 1 to 32 at 750 ps but not with seed 5. Dropping the G2
+check alone would therefore still leave the top's mutant check open. An earlier copy with a first form of the
 refresh fix had given 26 of 30 (run record r26).
 
 

@@ -346,7 +346,7 @@ SRAM views are estimates.
      - occupancy_sampler
      - function checks of release 1.3's top on a copy with the bench's ring reset check changed (G2): every run
        passes, coverage 99.9% and 99.2%, control mutants 16 of 20, mutants 25 of 30 against the bar of 26; number
-       22 was caught in release 1.2 only through the G1 fault (G7)
+       22 survives seed 5 of ``walk_turnover`` and fails 24 of seeds 1 to 32 at 750 ps (G7)
      - not a layout run
      - not a layout run
      - not a layout run

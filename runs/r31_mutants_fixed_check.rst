@@ -10,7 +10,8 @@ the project, and its figures are not the sign-off of release 1.3.
 With the check changed every run of the bench passes, and coverage and the control mutants pass, but the top
 catches 25 of its 30 mutants over all modules, one short of the specification's bar of 26. A bench that only
 dropped the G2 check would therefore still leave the top open. The new survivor, number 22, was caught in
-release 1.2 only through the fault of design review G1, which release 1.3 fixes (design review G7).
+release 1.2's sign-off run only through the fault of design review G1, which release 1.3 fixes; ``walk_turnover``
+catches it with 24 of seeds 1 to 32 at 750 ps, but not with the sign-off's seed 5 (design review G7).
 
 Set-up
 ------
@@ -108,20 +109,21 @@ Number 22
 slot settles only while its bit is 0. With bit 19 stuck at 0, slot 19 can settle, and its final reports go out,
 while a probe of slot 19 is still in the spine.
 
-To find where the bench caught it before, the same change was made by hand in ``spine.sv``
-(``probe_busy <= (record_busy | unit_busy | launch_busy) & ~(32'd1 << 19);``), and the twelve sign-off runs of the
-bench, with their seeds, ran in the simulator's four-state mode with every register started at 0:
+To find which runs see it, the same change was made by hand in ``spine.sv``
+(``probe_busy <= (record_busy | unit_busy | launch_busy) & ~(32'd1 << 19);``), and runs of the bench ran in the
+simulator's four-state mode with every register started at 0, on the copy above and on copies of release 1.2's
+patched tree (``build/metal/tree``). First the twelve sign-off runs with their seeds:
 
 .. list-table::
    :header-rows: 1
 
    * - Tree, with the mutant
      - Period
-     - Runs that fail
-   * - release 1.3 (the copy above)
-     - 0.8 ns
+     - Sign-off runs that fail
+   * - release 1.3
+     - 0.75 and 0.8 ns
      - none
-   * - release 1.2 (``build/metal/tree``)
+   * - release 1.2
      - 0.8 ns
      - ``walk_turnover`` seed 5: ``ERROR cycle 8967: report kind 0 of key 0000000000000017 for queue 1314, which
        no slot holds``
@@ -129,18 +131,43 @@ bench, with their seeds, ran in the simulator's four-state mode with every regis
      - 0.8 ns
      - none
 
-The error has the form of design review G1, a key inserted into a freed slot after its final reports, and it goes
-with the refresh fix alone. Release 1.2's bench therefore caught number 22 through the G1 fault that the mutant's
-earlier settle reaches, and no run of the bench shows the mutant's own effect, at 750 ps or at 800 ps. Run r26's
-copy carried an earlier form of the refresh fix, and its count of 26 of 30, with number 8 the one survivor beyond
-release 1.2's three, implies that it still caught number 22; that copy was not run again. Whether number 22 is
-equivalent in release 1.3 was not examined: it would be so only if the candidate unit drops every probe result of
-a slot that has settled. A test that ends a drain of one slot while a probe of that same slot is in the spine,
-and checks the slot's reports and the next queue that takes it, is what the bench lacks. The testbench is locked
-for this release, so no such run was added.
+Release 1.2's bench caught number 22 with the sign-off's seed only through the G1 fault, whose error it gives and
+which the refresh fix alone removes. Then ``walk_turnover`` with seeds 1 to 32, and ``drain``, ``contention``,
+``candidates`` and ``standing_flow`` with seeds 1 to 32 at 0.75 ns, on the release 1.3 copy with and without the
+mutant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Period
+     - Without the mutant
+     - With the mutant
+   * - ``walk_turnover`` seeds 1 to 32
+     - 0.75 ns
+     - 32 pass
+     - 24 fail; seeds 5, 14, 15, 18, 19, 24, 27 and 32 pass
+   * - ``walk_turnover`` seeds 1 to 32
+     - 0.8 ns
+     - 32 pass
+     - 5 fail (seeds 12, 22, 26, 28 and 32)
+   * - ``drain``, ``contention``, ``candidates``, ``standing_flow``, seeds 1 to 32 each
+     - 0.75 ns
+     - not run
+     - 128 pass
+
+Every failing run gives one error of the same form in the phase in which every slot drains, for example
+``ERROR cycle 9562: report kind 0 of key 000000000000000f for queue 572, which no slot holds`` with seed 1: a
+probe result written into a slot after its final reports, as the mutant's early settle lets happen. Number 22 is
+therefore not equivalent, and ``walk_turnover`` sees it with most seeds at 750 ps; the sign-off's seed 5 is one of
+the eight that do not. The better test is more ``walk_turnover`` runs in the sign-off's list. The testbench's runs
+and seeds are locked for this release, so none was added. Run r26's copy carried an earlier form of the refresh
+fix, and its count of 26 of 30, with number 8 the one survivor beyond release 1.2's three, implies that seed 5
+caught number 22 there; that copy was not run again.
 
 Not checked
 -----------
 
-The copy's figures stand for no sign-off. The gate-level simulation of the copy was not run, and the mutants were
-not run at 800 ps. Numbers 8 and 22 were not examined further than this record says.
+The copy's figures stand for no sign-off. The gate-level simulation of the copy was not run, and the sign-off's
+mutant check was not run at 800 ps. The seed runs of number 22 were made in the four-state simulator, not in the
+sign-off's Verilator build of flattened mutants. Number 8 was not examined further than run r26 did.

@@ -76,7 +76,7 @@ The figures that release 1.1 did not move are those of release 1.0.
 | Sign-off, release 1.3 | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN, 26 checks pass, 4 open on one bench run (What is open) | r30 |
 | Top bench at 750 ps | every run passes | 11 of 12 runs pass in the sign-off and at gate level; `resets` seed 7 fails on the locked bench's ring reset check (design review G2, pending); `walk_turnover` seeds 1 to 16 pass after the refresh fix (G1) | r30 |
 | Mutants and coverage, release 1.3 | 26 of 30 and 14 of 20; 90% each | partition 30 and 17, 99.0% and 97.9%; top not measured, since the sign-off takes them only from a bench whose every run passes (G2) | r30 |
-| Top mutants and coverage with the G2 check changed, release 1.3 (a copy, not the sign-off) | 26 of 30 and 14 of 20; 90% each | 25 of 30 (misses by one) and 16 of 20, 99.9% and 99.2%; mutant 22 was caught in release 1.2 only through the G1 fault (design review G7) | r31 |
+| Top mutants and coverage with the G2 check changed, release 1.3 (a copy, not the sign-off) | 26 of 30 and 14 of 20; 90% each | 25 of 30 (misses by one) and 16 of 20, 99.9% and 99.2%; mutant 22 is caught by `walk_turnover` with 24 of seeds 1 to 32 at 750 ps, but not with the sign-off's seed 5 (design review G7) | r31 |
 | Partition budgets at the top, release 1.3 | every copy within its budgets | all 32 func and 36 shift groups within; closest `u_row2` broadcast 63.4% of 65%, earliest broadcast 28.3 ps after the mean clock at FF against the 22.5 ps counted on | flat timing, r30 |
 | Flat timing, release 1.3 | met in both modes | +15.7 ps setup at SS, +10.1 ps hold at FF in func mode | flat timing, r30 |
 | SLVT share, release 1.3 | at most 32% per level | 18.2% (partition), 11.3% (top) | routed top check, r30 |
@@ -137,11 +137,12 @@ bench check read from the workload run.
 - On a copy of release 1.3's tree whose bench lets that leaving word pass, every bench run passes, with 99.9%
   line and 99.2% branch coverage and 16 of 20 control mutants, but the top catches 25 of 30 mutants over all
   modules, one short of the specification's 26 (run record r31, design review G7). Mutant 22, bit 19 of the
-  spine's `probe_busy` stuck at 0, lets slot 19 settle while a probe of that slot is in the spine; release 1.2's
-  bench caught it only through the G1 fault, and no run shows its own effect. Mutant 8 survives at 750 ps, as
-  r26 found. A change to the G2 check alone would therefore still leave the top's mutant check open: the bench
-  would also need a run that ends a slot's drain with a probe of that slot in the spine. Both are bench changes,
-  which this release's lock rules out.
+  spine's `probe_busy` stuck at 0, lets slot 19 settle while a probe of that slot is in the spine. Release 1.2's
+  sign-off run of `walk_turnover`, seed 5, caught it only through the G1 fault; on release 1.3 `walk_turnover`
+  catches it with 24 of seeds 1 to 32 at 750 ps (5 of 32 at 800 ps), but not with seed 5. Mutant 8 survives at
+  750 ps, as r26 found. A change to the G2 check alone would therefore still leave the top's mutant check open:
+  the sign-off's list would also need more `walk_turnover` runs. Both are changes to the bench's checks, runs
+  and seeds, which this release's lock rules out.
 
 Release 1.3 is otherwise open in these points:
 
@@ -239,8 +240,9 @@ of release 1.3 ends SIGNOFF PARTIAL with its bench, coverage and mutant rows in 
 open). The function and four-state checks of releases 1.0 to 1.2 and of the spare base are left out, since they
 ran at their sign-off on RTL that `rtl/` and the patches now hold. The function checks run beside the layout flow
 on every core of the machine (`SIGNOFF_CORES`, `nproc` by default), while the layout flow keeps four threads so
-that its results repeat. On a clean clone of commit `9fd4bef`, `.ci/run` passed in 10 minutes (581 s) on the
-machine's 15 cores, the last minutes of a sign-off run beside it. The CI of release 1.2 took 16 minutes.
+that its results repeat. On a clean clone of commit `021366d`, `.ci/run` passed in 7 minutes (427 s) on the
+machine's 15 cores with nothing else running; on `9fd4bef` it took 10 minutes with the last minutes of a sign-off
+run beside it. The CI of release 1.2 took 16 minutes.
 
 Each of the project's own checks was seen to fail on a bad input once, as run record r09 shows, and its `test-*`
 target repeats that run.
