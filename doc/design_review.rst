@@ -659,13 +659,33 @@ release 1.2 that the new period's stimulus showed.
        of that slot is still in the spine. Release 1.2's sign-off run of
        ``walk_turnover`` (seed 5) caught it only through the G1 fault. On
        release 1.3 ``walk_turnover`` catches it with 24 of seeds 1 to 32 at
-       0.75 ns and 5 of 32 at 0.8 ns, but not with seed 5. Number 8
-       survives at 0.75 ns, as run r26 found.
+       0.75 ns and 5 of 32 at 0.8 ns, but not with seed 5. Number 8, one
+       pending-table clock gate's test enable inverted in ``u_row2``,
+       survives the sign-off's seeds at 0.75 ns, and ``overflow`` catches
+       it with 8 of seeds 1 to 32 there and ``workload`` with 15.
      - moderate
      - None in the design, which is not changed to remove a mutant. More
-       ``walk_turnover`` runs in the sign-off's list would be the better
-       test; the testbench's runs and seeds are locked for this release,
-       so none was added.
+       seeds of ``walk_turnover``, ``overflow`` and ``workload`` in the
+       sign-off's list would be the better test; the testbench's runs and
+       seeds are locked for this release, so none was added.
      - the sign-off's mutant check on the copy, and the mutant made by
        hand on the trees of releases 1.2 and 1.3 (run record r31)
      - open
+   * - G8
+     - ``workload`` seed 17 at 0.75 ns and seed 10 at 0.8 ns: LATENCY_MAX
+       reads 15 cycles against the limit of 14. The probe met no pending
+       entry and no row made it wait, but the candidate queue was full when
+       the minimum tree took it: the unit held its pops for a refresh read
+       and then for a freed slot's final table, while the probes launched
+       into the empty queue kept arriving. The specification's claim that
+       the unit never refuses a probe rested on steady pops. Releases 1.0 to
+       1.2 carry the fault, and release 1.2 fails the same seeds.
+     - serious
+     - Taken probes are popped ahead of a waiting final table, no probe is
+       launched while one waits, and the table starts once the queue, its
+       input register and the take are empty
+       (``eco/r13/50_final_after_queue.patch``).
+     - ``workload`` seeds 1 to 64 at 0.75 and 0.8 ns, LATENCY_MAX 12 in
+       every run, and every test with seeds 1 to 64 at both periods (run
+       record r32)
+     - fixed in 1.3

@@ -678,7 +678,8 @@ Probes and minimum tree
 
 A probe may go in a cycle in which sampling is active, no clear is running,
 the candidate queue is empty and no probe went in the previous cycle, so at
-most one update in two cycles is probed. It goes when at least one lane is
+most one update in two cycles is probed. From release 1.3 it must also find no
+final table waiting (section Candidate unit). It goes when at least one lane is
 valid. The lane is chosen by a 16-bit LFSR (x^16 + x^15 + x^13 + x^4 + 1,
 loaded with 0xACE1 at reset) that steps every cycle. The first lane tried is
 the LFSR value modulo 3, then the next two in lane order, wrapping from 2 to
@@ -710,7 +711,17 @@ queue through a register, and the minimum is taken beyond it, because the queue
 is far from the tree. The queue counts a probe from the cycle in which the tree
 takes it, so the extra cycle changes neither the launch rule nor the latency
 figures. No probe is launched while the queue is not empty, so the unit never
-refuses a probe. A minimum at or above THRESHOLD passes. At its reset value
+refuses a probe.
+
+The final reports of a freed slot share the unit with the queue. From release
+1.3 the probes already taken are popped first, no probe is launched while a
+final table waits, and the table starts once the queue, its input register and
+the tree's take are empty. Releases 1.0 to 1.2 sent the table first and held
+the queue meanwhile, so that the probes in flight could fill it. The tree then
+refused an uncontended probe, which reached its minimum in 15 cycles
+(design review G8).
+
+A minimum at or above THRESHOLD passes. At its reset value
 THRESHOLD lets every minimum pass, so you should write it before you enable
 sampling.
 
@@ -1413,8 +1424,9 @@ Release 1.1 changes the design only through the patches in ``eco/`` and the
 ECO stages on the release 1.0 layouts (section Register ring, and the
 release notes). Release 1.2 adds the patches in ``eco/spare/`` for its base
 layers and those in ``eco/metal/`` for its metal-only fix (section Spare cells
-and metal revisions). The release 1.1 patch of the ring node is locked as
-well. The files under ``rtl/``, ``models/``
+and metal revisions). Release 1.3 applies the patches in ``eco/r13/`` to
+release 1.2's RTL (release notes, section Release 1.3). The release 1.1 patch
+of the ring node is locked as well. The files under ``rtl/``, ``models/``
 and ``views/`` of that commit are the ones that both levels were routed and
 signed off from (runs r07 and r08, and again in r13). A later change to them must state its
 reason in its commit and in the run record that follows it, and both levels
