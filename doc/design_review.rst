@@ -689,3 +689,40 @@ release 1.2 that the new period's stimulus showed.
        every run, and every test with seeds 1 to 64 at both periods (run
        record r32)
      - fixed in 1.3
+   * - G9
+     - ``walk_races`` fails 8 of seeds 1 to 64 at 0.75 ns and 7 at 0.8 ns
+       (release 1.2: 3 at 0.8 ns) with a key above THRESHOLD never
+       reported. The bench's ``reach`` sends its packets 5 cycles apart,
+       so the one that crosses THRESHOLD always meets the cycle in which
+       the queue holds the first packet's probe, and it then waits on only
+       three one-cell packets. The design reports the key from the next
+       probe, as the specification allows.
+     - minor
+     - None in this release, since the testbench is locked. Spacing the
+       packets 13 cycles apart and waiting on up to eight one-cell packets
+       passed every seed (run record r32).
+     - seeds 1 to 64 at 0.75 and 0.8 ns (run record r32)
+     - open
+   * - G10
+     - ``fast_dequeue`` seeds 27 and 62 fail at both periods, in releases
+       1.2 and 1.3: a row gives one report in the window where two are
+       required. The flows are drawn at random, so one of the row's two
+       flows can stay below THRESHOLD and the other cross it once with a
+       probe. Every report follows the candidate unit's rules, and the
+       sign-off's seed 12 gives two reports in row 1, at the limit.
+     - minor
+     - None in this release, since the testbench is locked. Taking the
+       flows in turn passed every seed with at least four reports per row.
+     - seeds 1 to 64 at 0.75 and 0.8 ns (run record r32)
+     - open
+   * - G11
+     - ``contention`` seed 62 at 0.75 ns: a measurement's insert carries
+       765, the minimum before the bench's one-cell retry, since the probe
+       pass probed the key before the retry reached the rows, and the bench
+       accepts only 759 or 766.
+     - minor
+     - None in this release, since the testbench is locked. Accepting the
+       count left by any measuring packet passed every seed and still
+       failed a design that reports inserts one cell low.
+     - seeds 1 to 64 at 0.75 and 0.8 ns (run record r32)
+     - open

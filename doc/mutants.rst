@@ -227,9 +227,11 @@ more:
      - ``clock_gate``, 9
      - in ``u_row2``, the test enable of one pending-table fields gate
        inverted at its SE pin
-     - survives at 750 ps; ``overflow`` catches it at 800 ps (run r26).
-       With the test enable at 1 the gate passes every clock edge, so the
-       entry's fields load at every cycle. It was not examined further.
+     - survives the sign-off's seeds at 750 ps; ``overflow`` catches it
+       at 800 ps (run r26). With the test enable at 1 the gate passes every
+       clock edge, so the entry's fields load at every cycle. At 750 ps
+       ``overflow`` catches it with 8 of seeds 1 to 32 and ``workload``
+       with 15 (run r31).
    * - 22
      - ``spine``, 277
      - bit 19 of ``probe_busy`` stuck at 0

@@ -354,3 +354,15 @@ SRAM views are estimates.
      - not a layout run
      - not a layout run
      - not a layout run
+   * - r32
+     - occupancy_sampler
+     - RTL: every test of the top's bench with seeds 1 to 64 at 750 and 800 ps; LATENCY_MAX 15 in ``workload``
+       from a final table that filled the candidate queue, fixed by ``eco/r13/50_final_after_queue.patch`` (G8);
+       three testbench faults on other seeds listed (G9 to G11)
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run

@@ -165,9 +165,43 @@ and seeds are locked for this release, so none was added. Run r26's copy carried
 fix, and its count of 26 of 30, with number 8 the one survivor beyond release 1.2's three, implies that seed 5
 caught number 22 there; that copy was not run again.
 
+Number 8
+--------
+
+Number 8 inverts the test enable at the SE pin of one clock gate, the fields gate of entry 13 of bank 1 of
+``u_row2``'s pending table, so that in operation the gate passes every clock edge and the entry's fields load in
+every cycle. The same change was made by hand in copies of ``bank_table.sv`` and ``sketch_row.sv`` used for
+``u_row2`` alone, and it gave the sign-off's results: the twelve sign-off runs pass at 0.75 ns, and ``overflow``
+seed 3 fails at 0.8 ns (``ERROR cycle 5028: updates, probes or reports were lost``), as run r26 found. With seeds
+1 to 32 at 0.75 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Runs that fail with the mutant
+     - Without the mutant
+   * - ``overflow``
+     - 8 (seeds 7, 11, 12, 16, 18, 26, 31 and 32)
+     - none
+   * - ``workload``
+     - 16 (seeds 3, 8 to 10, 13 to 17, 19, 22, 24, 25, 27, 29 and 31)
+     - seed 17 fails (run record r32)
+   * - ``fast_dequeue``
+     - seed 27
+     - seed 27 fails (run record r32)
+   * - ``candidates``, ``contention``, ``drain``, ``walk_turnover``, ``standing_flow``
+     - none
+     - none
+
+The workload runs fail with lost updates or with counts that the counters never held, for example ``ERROR cycle
+7785: insert of key 0000000000000c8e in queue 2608: count 6160 is no value that the counters held (range 505 to
+6499)`` with seed 3. Number 8 is therefore not equivalent either. The sign-off's seeds of ``overflow`` and
+``workload`` miss it at 750 ps, and 15 other ``workload`` seeds and 8 ``overflow`` seeds catch it.
+
 Not checked
 -----------
 
 The copy's figures stand for no sign-off. The gate-level simulation of the copy was not run, and the sign-off's
 mutant check was not run at 800 ps. The seed runs of number 22 were made in the four-state simulator, not in the
-sign-off's Verilator build of flattened mutants. Number 8 was not examined further than run r26 did.
+sign-off's Verilator build of flattened mutants, and the seeds beyond 32 were not run with either mutant.

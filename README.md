@@ -139,10 +139,23 @@ bench check read from the workload run.
   modules, one short of the specification's 26 (run record r31, design review G7). Mutant 22, bit 19 of the
   spine's `probe_busy` stuck at 0, lets slot 19 settle while a probe of that slot is in the spine. Release 1.2's
   sign-off run of `walk_turnover`, seed 5, caught it only through the G1 fault; on release 1.3 `walk_turnover`
-  catches it with 24 of seeds 1 to 32 at 750 ps (5 of 32 at 800 ps), but not with seed 5. Mutant 8 survives at
-  750 ps, as r26 found. A change to the G2 check alone would therefore still leave the top's mutant check open:
-  the sign-off's list would also need more `walk_turnover` runs. Both are changes to the bench's checks, runs
+  catches it with 24 of seeds 1 to 32 at 750 ps (5 of 32 at 800 ps), but not with seed 5. Mutant 8, one
+  clock gate's test enable inverted in `u_row2`, survives the sign-off's seeds at 750 ps, and 8 `overflow` and 15
+  `workload` seeds of 1 to 32 catch it. A change to the G2 check alone would therefore still leave the top's
+  mutant check open: the sign-off's list would also need more seeds. Both are changes to the bench's checks, runs
   and seeds, which this release's lock rules out.
+
+A sweep of the top's testbench over seeds 1 to 64 at 750 and 800 ps (run record r32) found one fault of the
+design and three of the testbench, each also in release 1.2:
+
+- The candidate unit held its queue for a freed slot's final table while probes in flight kept arriving, so the
+  minimum tree refused an uncontended probe and LATENCY_MAX read 15 cycles against 14 (`workload` seed 17 at
+  750 ps, seed 10 at 800 ps; design review G8). `eco/r13/50_final_after_queue.patch` (commit `9a1782b`) pops
+  the taken probes first and holds launches while a table waits, and every `workload` seed then gives 12. The
+  release commit `d56a0c8` and releases 1.0 to 1.2 carry the fault.
+- `walk_races` (7 or 8 seeds of 64), `fast_dequeue` (seeds 27 and 62) and `contention` (seed 62 at 750 ps) fail
+  on their stimulus or reference while the design follows the specification (design review G9 to G11). The
+  testbench is locked for this release, so they stand as listed misses; the sign-off's seeds pass.
 
 Release 1.3 is otherwise open in these points:
 
