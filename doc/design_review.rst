@@ -664,12 +664,15 @@ release 1.2 that the new period's stimulus showed.
        survives the sign-off's seeds at 0.75 ns, and ``overflow`` catches
        it with 8 of seeds 1 to 32 there and ``workload`` with 15.
      - moderate
-     - None in the design, which is not changed to remove a mutant. More
-       seeds of ``walk_turnover``, ``overflow`` and ``workload`` in the
-       sign-off's list would be the better test; the testbench's runs and
-       seeds are locked for this release, so none was added.
+     - None in the design, which is not changed to remove a mutant. With
+       the final table patch of G8 the same copy catches 27 of 30, since
+       ``workload`` seed 1 and ``walk_turnover`` seed 5 then meet numbers
+       8 and 22 by their timing (run record r33). More seeds of those tests
+       and of ``overflow`` in the sign-off's list would be the better test;
+       the testbench's runs and seeds are locked for this release, so none
+       was added.
      - the sign-off's mutant check on the copy, and the mutant made by
-       hand on the trees of releases 1.2 and 1.3 (run record r31)
+       hand on the trees of releases 1.2 and 1.3 (run records r31 and r33)
      - open
    * - G8
      - ``workload`` seed 17 at 0.75 ns and seed 10 at 0.8 ns: LATENCY_MAX

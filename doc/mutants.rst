@@ -212,8 +212,10 @@ runs no mutants, since one run of the locked bench fails (design review G2).
 On a copy whose bench lets the word leaving ``ring_out`` at a ring reset pass,
 the top caught 25 of 30 and 16 of 20 (run r31), one short of the bar over all
 modules. Its survivors are release 1.2's, numbers 13, 23 and 29 over all
-modules and 97, 99, 100 and 104 in control, with the same reasons, and two
-more:
+modules and 97, 99, 100 and 104 in control, with the same reasons, and the two
+below. With the final table patch (design review G8) the same copy caught 27 of
+30 and 16 of 20 (run r33): ``workload`` seed 1 then catches number 8 and
+``walk_turnover`` seed 5 number 22, by their timing alone.
 
 .. list-table:: Top survivors of release 1.3 beside release 1.2's
    :header-rows: 1

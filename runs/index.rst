@@ -366,3 +366,14 @@ SRAM views are estimates.
      - not a layout run
      - not a layout run
      - not a layout run
+   * - r33
+     - occupancy_sampler
+     - function checks of the top with the final table patch on r31's copy: every run passes, coverage 99.9% and
+       99.2%, mutants 27 of 30 and 16 of 20
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
