@@ -26,7 +26,7 @@ order and outline with release 1.2's final DEFs at both levels
 (``[frozen]`` in ``signoff/LEVEL_750.toml``), and both compare equal. Every
 cell and wire inside is new. The rest of this document describes release 1.0
 and holds for release 1.3 except for the points below, whose figures come
-from the development build of run r29.
+from the release run r34.
 
 .. list-table:: What differs from release 1.2
    :header-rows: 1
@@ -48,13 +48,13 @@ from the development build of run r29.
      - 300 ps
    * - ``core_clk`` mean arrival at the registers, SS
      - 334.7 ps (release run r20)
-     - 348.2 ps (TT 260.3 ps, FF 211.5 ps)
+     - 304.1 ps (TT 230.9 ps, FF 190.9 ps)
    * - REVISION at every node
      - 0x1201
      - 0x1300 (base layers 0x13, metal revision 0)
    * - spare islands
      - 24 in the partition, 31 at the top
-     - 22 in the partition, 36 at the top, same mix
+     - 22 in the partition, 37 at the top, same mix
    * - partition budgets, func (flat timing only)
      - broadcast 53%, results 42%, ready 21%, scan outputs 71%
      - broadcast 65% with a least delay of 3%, results 52%, ready 30%,
@@ -66,7 +66,11 @@ Balance the chip's tree to the new mean arrival at the block's registers,
 since every port budget counts from it. Release 1.3 also fixes a candidate
 table refresh that could report an insert for a slot just freed (design
 review G1), and resets the minimum tree's held id, which changes nothing at
-the ports. ``make handoff`` writes release 1.3, with the partition's budgets
+the ports. Its candidate unit sends a freed slot's final reports only after
+the probes already taken, and launches no probe while they wait (design
+review G8), so a final table can follow reports of other slots that it went
+ahead of in release 1.2, and a few more updates go unprobed. The reports of
+one slot keep their order. ``make handoff`` writes release 1.3, with the partition's budgets
 under ``sketch_row/budgets/`` for flat timing, and ``make handoff-1.2``
 writes release 1.2.
 

@@ -206,8 +206,8 @@ Release 1.3
 ===========
 
 Release 1.3 draws its mutants from its patched RTL under ``build/r13/tree``.
-The partition caught 30 of 30 and 17 of 20 in control in its sign-off (run
-r30). The top's sign-off
+The partition caught 30 of 30 and 17 of 20 in control in its sign-off (runs
+r30 and r34). The top's sign-off
 runs no mutants, since one run of the locked bench fails (design review G2).
 On a copy whose bench lets the word leaving ``ring_out`` at a ring reset pass,
 the top caught 25 of 30 and 16 of 20 (run r31), one short of the bar over all

@@ -9,7 +9,7 @@ Release 1.3 is a 750 ps speed grade of release 1.2, for chips that run the
 traffic manager at 1.333 GHz. It keeps release 1.2's function, outlines,
 pins, pin order and layers, so it drops into the same place on the chip, and
 both levels are laid out anew from RTL on all layers at the new period. Its
-RTL is release 1.2's patched tree with four more patches:
+RTL is release 1.2's patched tree with five more patches:
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +26,11 @@ RTL is release 1.2's patched tree with four more patches:
    * - ``eco/r13/40_refresh_final.patch``
      - no candidate table refresh starts in the cycle that a slot's final
        request arrives (design review G1, run record r28)
+   * - ``eco/r13/50_final_after_queue.patch``
+     - the candidate unit pops its taken probes ahead of a waiting final
+       table, and no probe launches while a table waits, so that the
+       minimum tree never refuses an uncontended probe (design review G8,
+       run record r32)
 
 The constraints are ``flow/constraints/sketch_row_750*.sdc`` and
 ``occupancy_sampler_750*.sdc``. The core period is 750 ps, and the south
@@ -45,16 +50,21 @@ clock tree and scan chain like any other flop.
 Status of release 1.3
 ---------------------
 
-Release 1.3 is commit ``d56a0c8``. Its release run r30 ran ``make signoff``
-from a clean clone of that commit in 1 h 33 min on 15 cores. The partition
+Release 1.3 is commit ``9a1782b``. Its release run r34 ran ``make signoff``
+from a clean clone of that commit in 1 h 13 min on 15 cores. The partition
 gives SIGNOFF PASS and is signed off. The top gives SIGNOFF OPEN and is not
 signed off, since one run of the locked testbench fails and leaves the four
 rows of ``signoff/pending`` open (section Tests of release 1.3). Every other
 step of the run passed, the own checks of release 1.3 and the rebuild checks
-of releases 1.0 to 1.2 among them. The final DEFs of r30 equal those of the
-development build of run r29 byte for byte, and every sign-off figure
-repeated, so the figures below hold for both runs. ``check-release-1.3``
-compares later builds with r30's final DEFs (``runs/r30_defs.sha256``).
+of releases 1.0 to 1.2 among them. ``check-release-1.3`` compares later
+builds with r34's final DEFs (``runs/r34_defs.sha256``).
+
+Release 1.3 was first released as commit ``d56a0c8`` (release run r30),
+without ``eco/r13/50_final_after_queue.patch``. A sweep of the top's bench
+over seeds then found the latency fault that the patch fixes (design review
+G8), and r34 built the patched top anew. The partition's RTL did not change,
+and its final DEF and sign-off figures are r30's. r30 gave the same verdicts,
+with the top at +15.4 ps setup and +10.1 ps hold.
 
 .. list-table::
    :header-rows: 1
@@ -75,15 +85,15 @@ compares later builds with r30's final DEFs (``runs/r30_defs.sha256``).
      - the broadcast inputs, under their 65% share
    * - ``occupancy_sampler_750``
      - SIGNOFF OPEN
-     - +15.4, +10.1
-     - 11.3%
-     - 42,785 after synthesis, 54,751 in the layout
+     - +17.8, +8.7
+     - 11.6%
+     - 43,073 after synthesis, 55,639 in the layout
      - 335.232 x 307.530 um (103,094 um2)
-     - the link response into the walker (``lnk_rsp_data[0]`` to ``send_head_q``)
+     - the link response into the walker (``lnk_rsp_data[0]`` to ``read_q``)
 
 Setup and hold are the sign-off's, at SS and FF with extracted parasitics,
 5% OCV and the specification's uncertainties, and hold at SS is +24.3 ps
-in the partition and +28.4 ps at the top. The SLVT shares and the cell
+in the partition and +26.4 ps at the top. The SLVT shares and the cell
 counts of the layouts come from the routed top check. The top's 26 passing
 checks include ``frozen`` (ports, pins, pin order and outline equal to
 release 1.2's), ``levels``, ``goals``, timing, DRC, LVS and IR drop (VDD
@@ -111,25 +121,31 @@ constraints give the reason for each.
      - Release 1.2
      - Release 1.3
      - Worst use in flat timing, r29
+     - Worst use in flat timing, r34
    * - ``bcast_*`` (in)
      - 53%, least 0
      - 65%, least 3% (22.5 ps)
      - 63.4% (``u_row2``)
+     - 59.9% (``u_row0``)
    * - ``result_*`` (out)
      - 42%
      - 52%
      - 48.5% (``u_row1``)
+     - 43.5% (``u_row3``)
    * - ``row_ready`` (out)
      - 21%
      - 30%
      - 17.1% (``u_row3``)
+     - 12.4% (``u_row3``)
    * - ``scan_out[1:0]`` (out)
      - 71%
      - 78%
      - 71.7% (``u_row0``)
+     - 77.8% (``u_row0``, 1.3 ps left)
    * - every other port
      - as release 1.2
      - as release 1.2
+     - within its share
      - within its share
 
 With a least input delay of 0 the partition's hold repair padded each
@@ -192,6 +208,10 @@ loop are release 1.2's.
      - the top's island plan aims at 25 um
      - as build 5
      - +15.8, +10.1
+   * - 8 (r34)
+     - the final table fix (G8)
+     - as build 5
+     - +15.1, +8.9
 
 
 Spares
@@ -209,9 +229,9 @@ Spares
      - 288 with their tie cells
      - 26.8 um
    * - ``occupancy_sampler_750``
-     - 36, aimed at 25 um
-     - 470 with their tie cells
-     - 26.0 um
+     - 37, aimed at 25 um
+     - 483 with their tie cells
+     - 27.9 um
 
 The islands are planned on the free sites of each level's first placement,
 the signal pins covered as well, since the scan stage puts the port buffers
@@ -226,7 +246,16 @@ Tests of release 1.3
 --------------------
 
 Both benches run every run and seed of release 1.2 at the new period, with
-only REVISION's expected value changed. At 750 ps the top's
+only REVISION's expected value changed. Run r32 ran every test of the top's
+bench with seeds 1 to 64 at 750 and 800 ps. In ``workload`` seed 17 at 750
+ps and seed 10 at 800 ps LATENCY_MAX read 15 cycles, on release 1.2's RTL as
+well: the candidate unit held its queue for a freed slot's final table, and
+the minimum tree refused an uncontended probe (design review G8).
+``eco/r13/50_final_after_queue.patch`` fixes it, and every ``workload`` seed
+then gives 12. ``walk_races`` (7 or 8 seeds), ``fast_dequeue`` (seeds 27 and
+62) and ``contention`` (seed 62 at 750 ps) fail on their stimulus or
+reference while the design follows the specification, and stand as listed
+misses of the locked bench (G9 to G11). At 750 ps the top's
 ``walk_turnover`` failed on release 1.2's RTL (seeds 1, 4, 5, 7, 14, 15 and 16
 of 1 to 16), from a refresh that started in the cycle of its slot's final
 request (design review G1, run record r28). Release 1.3 fixes it, and
@@ -260,17 +289,19 @@ and far pairs, as release 1.2. Its coverage and mutants are not measured,
 since the sign-off takes them only from a bench whose every run passes. On a
 copy of release 1.3's tree with the bench's check changed to let the leaving
 word pass, which is not part of the project, the sign-off's function checks
-passed every bench run and gave 99.9% line and 99.2% branch coverage and 16
-of 20 control mutants, but 25 of 30 mutants over all modules, one short of
-the specification's 26 (run record r31, design review G7). Beside release
+passed every bench run and gave 99.9% line and 99.2% branch coverage, 16 of
+20 control mutants and 27 of 30 over all modules (run record r33). Without
+the final table patch the same copy gave 25 of 30, one short of the
+specification's 26 (run record r31, design review G7). Beside release
 1.2's three survivors, mutant 8, one clock gate's test enable inverted in
 ``u_row2``, survives at 750 ps, where ``overflow`` caught it at 800 ps, and
 mutant 22, ``probe_busy[19]`` stuck at 0 in the spine, survives the
 sign-off's runs: release 1.2's ``walk_turnover`` seed 5 caught it only
 through the G1 fault, which release 1.3 fixes, and ``walk_turnover`` catches
-it with 24 of seeds 1 to 32 at 750 ps but not with seed 5. Dropping the G2
-check alone would therefore still leave the top's mutant check open. An earlier copy with a first form of the
-refresh fix had given 26 of 30 (run record r26).
+it with 24 of seeds 1 to 32 at 750 ps but not with seed 5. With the patch
+``workload`` seed 1 and ``walk_turnover`` seed 5 catch the two by their
+timing alone. An earlier copy with a first form of the refresh fix had given
+26 of 30 (run record r26).
 
 
 Hand-off and integration
@@ -289,12 +320,15 @@ Not run or not checked in release 1.3
 * The top's sign-off of release 1.3 is open on one locked bench run (design
   review G2), so ``make signoff`` ends ``signoff: FAIL`` on that step alone.
 * The top's coverage and mutants (design review G2). On a copy with the
-  G2 check changed the mutants miss the bar by one (design review G7).
+  G2 check changed they pass (run record r33), and mutants 8 and 22 are
+  caught only by the timing of one seed each (design review G7).
+* The testbench faults G9 to G11 of other seeds, and the G8 fault in
+  releases 1.0 to 1.2 and in commit ``d56a0c8``.
 * The earlier releases' own checks were not run again. Release 1.3 changed
   two scripts that they use, the island planner (``--unfilled``,
   ``--cover-pins``) and the flat timing report (periods read from the
-  configuration), both with the released behaviour as their default. In run
-  r30 ``check-release-1.0``, ``-1.1`` and ``-1.2`` passed, so their final
+  configuration), both with the released behaviour as their default. In runs
+  r30 and r34 ``check-release-1.0``, ``-1.1`` and ``-1.2`` passed, so their final
   DEFs are as released, and in the development build after run r29 the flat
   report gave release 1.2's verdicts again on its flat sessions.
 * ``walk_turnover`` on release 1.0's RTL (the fault's code is unchanged since

@@ -377,3 +377,15 @@ SRAM views are estimates.
      - not a layout run
      - not a layout run
      - not a layout run
+   * - r34
+     - both
+     - release run of release 1.3 with the final table fix: ``make signoff`` from a clean clone of ``9a1782b`` in
+       1 h 13 min, partition SIGNOFF PASS (DEF equal to r30's), top SIGNOFF OPEN on the pending bench run (G2),
+       every other step passes
+     - +28.7 (partition), +17.8 (top), sign-off at SS
+     - 0, 0
+     - +13.6, +8.7 (FF)
+     - no overflow
+     - clean (sign-off drc)
+     - 45,986 (18.2% SLVT), 43,073 (11.6% SLVT)
+     - 124.4 x 146.3 um, 335.2 x 307.5 um

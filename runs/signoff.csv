@@ -22,19 +22,19 @@ occupancy_sampler_750,bench_latency_cycles,12
 occupancy_sampler_750,bench_lost_events,0
 occupancy_sampler_750,bench_near_far_latency_difference,0
 occupancy_sampler_750,bench_walk_cycles_per_descriptor,1.807
-occupancy_sampler_750,cell_area_um2,8499.82
+occupancy_sampler_750,cell_area_um2,8547.13
 occupancy_sampler_750,core_area_um2,24494.5
 occupancy_sampler_750,die_area_um2,103094
 occupancy_sampler_750,excepted_endpoints,2488
 occupancy_sampler_750,exceptions,9
-occupancy_sampler_750,hold_slack_ns,0.0101
+occupancy_sampler_750,hold_slack_ns,0.008709
 occupancy_sampler_750,max_delays_ns,19.75
 occupancy_sampler_750,period_ns,0.75
-occupancy_sampler_750,power_mw,410.192
-occupancy_sampler_750,setup_slack_ns,0.015369
-occupancy_sampler_750,synth_cells,42785
-occupancy_sampler_750,timed_endpoints,50114
-occupancy_sampler_750,wire_length_um,502707
+occupancy_sampler_750,power_mw,410.199
+occupancy_sampler_750,setup_slack_ns,0.017768
+occupancy_sampler_750,synth_cells,43073
+occupancy_sampler_750,timed_endpoints,50116
+occupancy_sampler_750,wire_length_um,504048
 occupancy_sampler_eco,bench_events_per_cycle,2
 occupancy_sampler_eco,bench_latency_cycles,12
 occupancy_sampler_eco,bench_lost_events,0

@@ -11,26 +11,28 @@ Release 1.3 is a 750 ps (1.333 GHz) grade of the same block in the same outline 
 
 ![Top level of release 1.3 after routing](doc/images/top_route_750.png)
 
-The picture is the routed top of release 1.3 (development build, run record r29, whose layout the release run
-r30 repeated byte for byte): the four partitions as
+The picture is the routed top of release 1.3 (release run r34): the four partitions as
 blocks in R0, MY, MX and R180, the sensor at the centre, the candidate SRAMs north of it, and the spine's
 logic, spare islands and power grid between them. Release 1.2's routed top is `doc/images/top_route.png`.
 
-**Release 1.3 (commit `d56a0c8`, release run r30): a 750 ps grade of release 1.2.** It keeps release 1.2's
+**Release 1.3 (commit `9a1782b`, release run r34): a 750 ps grade of release 1.2.** It keeps release 1.2's
 function, outlines, pins, pin order and layers, with REVISION 0x1300, and both levels are laid out anew from RTL
-on all layers at 750 ps, with spare islands planned on each level's first placement (22 in the partition, 36
+on all layers at 750 ps, with spare islands planned on each level's first placement (22 in the partition, 37
 at the top). The partition's port budgets were set again for 750 ps, and the top gained a timing repair on its
-routed layout (run records r27 and r29). One fault of release 1.2 showed at the new period: a candidate table
-refresh could start in the cycle of its slot's final request and insert a key into the freed slot after its
-end-of-table report, which `eco/r13/40_refresh_final.patch` fixes (design review G1, r28). The minimum tree's
-`slow_id`, whose missing reset made the top lose probes from a four-state unknown start (r24), now resets (r26).
-The release run r30, `make signoff` from a clean checkout of commit `d56a0c8`, took 1 h 33 min on 15 cores. The
-partition gives SIGNOFF PASS (+28.7 ps setup at SS, +13.6 ps hold at FF) and is signed off. The top gives SIGNOFF
-OPEN (+15.4 and +10.1 ps) and is not signed off: 26 of its checks pass, and its bench, coverage, mutant and
-gate-level checks stand open on one run of the locked testbench, which fails on release 1.2's RTL as well (What
-is open). Every other step of the run passed, the own checks of release 1.3 and the rebuild checks of releases
-1.0 to 1.2 among them, and the final DEFs and sign-off figures equal those of the development build of commit
-`9fd4bef` (run record r29). The release notes (section Release 1.3) give every figure.
+routed layout (run records r27 and r29). Two faults of release 1.2 showed in release 1.3's runs and are fixed
+in its RTL. A candidate table refresh could start in the cycle of its slot's final request and insert a key
+into the freed slot after its end-of-table report (`eco/r13/40_refresh_final.patch`, design review G1, r28).
+The candidate unit held its queue for a freed slot's final table, so the minimum tree could refuse an
+uncontended probe, whose latency then reached 15 cycles against the limit of 14
+(`eco/r13/50_final_after_queue.patch`, G8, r32). The minimum tree's `slow_id`, whose missing reset made the top
+lose probes from a four-state unknown start (r24), now resets (r26). The release run r34, `make signoff` from a
+clean checkout of commit `9a1782b`, took 1 h 13 min on 15 cores. The partition gives SIGNOFF PASS (+28.7 ps
+setup at SS, +13.6 ps hold at FF) and is signed off. The top gives SIGNOFF OPEN (+17.8 and +8.7 ps) and is not
+signed off: 26 of its checks pass, and its bench, coverage, mutant and gate-level checks stand open on one run
+of the locked testbench, which fails on release 1.2's RTL as well (What is open). Every other step of the run
+passed, the own checks of release 1.3 and the rebuild checks of releases 1.0 to 1.2 among them. The first
+release of 1.3, commit `d56a0c8` (release run r30), had the same verdicts without the G8 fix, and its
+partition's final DEF is the one that r34 rebuilt. The release notes (section Release 1.3) give every figure.
 
 **Release 1.2 (commit `7384944`, release run r20): spare cells at both levels, and the single-instance ring
 reset fixed in metal only.** The base layers of release 1.2, the spare base, are release 1.1's logic with a REVISION register at every node
@@ -65,25 +67,24 @@ DEFs.
 
 ## Targets and results
 
-The rows for release 1.3 come from its release run r30 (commit `d56a0c8`), whose figures equal those of the
-development build of run r29 (commit `9fd4bef`), where the earlier records of the same layouts were made. The rows for release 1.2 come from its release run r20 (commit `7384944`), and the other rows from
+The rows for release 1.3 come from its release run r34 (commit `9a1782b`) unless they name another run. The rows for release 1.2 come from its release run r20 (commit `7384944`), and the other rows from
 release 1.1's release run r18 (commit `9562ef0`), whose figures release 1.2 did not move unless its rows say so.
 The figures that release 1.1 did not move are those of release 1.0.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, release 1.3 | 750 ps at both levels | partition +28.7 ps setup at SS, +13.6 ps hold at FF; top +15.4 and +10.1 ps | r30 |
-| Sign-off, release 1.3 | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN, 26 checks pass, 4 open on one bench run (What is open) | r30 |
-| Top bench at 750 ps | every run passes | 11 of 12 runs pass in the sign-off and at gate level; `resets` seed 7 fails on the locked bench's ring reset check (design review G2, pending); `walk_turnover` seeds 1 to 16 pass after the refresh fix (G1) | r30 |
-| Mutants and coverage, release 1.3 | 26 of 30 and 14 of 20; 90% each | partition 30 and 17, 99.0% and 97.9%; top not measured, since the sign-off takes them only from a bench whose every run passes (G2) | r30 |
+| Core clock, release 1.3 | 750 ps at both levels | partition +28.7 ps setup at SS, +13.6 ps hold at FF; top +17.8 and +8.7 ps | r34 |
+| Sign-off, release 1.3 | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN, 26 checks pass, 4 open on one bench run (What is open) | r34 |
+| Top bench at 750 ps | every run passes | 11 of 12 runs pass in the sign-off and at gate level; `resets` seed 7 fails on the locked bench's ring reset check (design review G2, pending); `walk_turnover` seeds 1 to 16 pass after the refresh fix (G1); other seeds of three runs fail on the testbench (G9 to G11) | r34, r32 |
+| Mutants and coverage, release 1.3 | 26 of 30 and 14 of 20; 90% each | partition 30 and 17, 99.0% and 97.9%; top not measured, since the sign-off takes them only from a bench whose every run passes (G2) | r34 |
 | Top mutants and coverage with the G2 check changed, release 1.3 (a copy, not the sign-off) | 26 of 30 and 14 of 20; 90% each | 27 of 30 and 16 of 20, 99.9% and 99.2% with the final table patch (G8); 25 of 30 without it, where mutants 8 and 22 escape the sign-off's seeds (design review G7) | r33, r31 |
-| Partition budgets at the top, release 1.3 | every copy within its budgets | all 32 func and 36 shift groups within; closest `u_row2` broadcast 63.4% of 65%, earliest broadcast 28.3 ps after the mean clock at FF against the 22.5 ps counted on | flat timing, r30 |
-| Flat timing, release 1.3 | met in both modes | +15.7 ps setup at SS, +10.1 ps hold at FF in func mode | flat timing, r30 |
-| SLVT share, release 1.3 | at most 32% per level | 18.2% (partition), 11.3% (top) | routed top check, r30 |
-| Outline, pins and pin order, release 1.3 | release 1.2's | equal to release 1.2's final DEFs at both levels (`frozen` with ports, pins, pin order and outline) | r30 |
-| Static IR drop, release 1.3 | 1.0% partition, 1.5% top, 2% VDDA | partition 0.45%; top VDD 1.21%, VSS 1.28%, VDDA 0.06% | r30 |
-| Spare reach, release 1.3 | every standard cell within 30 um of a complete island | worst 26.8 um (partition, 22 islands), 26.0 um (top, 36 islands) | spare reach check, r30 |
-| Workload at 750 ps, release 1.3 | 2 events per cycle, 0 lost, at most 2 walk cycles per descriptor, latency at most 14 cycles, near = far | 2.000, 0 lost, 1.807, 12 cycles, difference 0 | bench workload, r30 |
+| Partition budgets at the top, release 1.3 | every copy within its budgets | all 32 func and 36 shift groups within; closest `u_row0` core scan output 77.8% of 78% (1.3 ps left) and broadcast 59.9% of 65%, earliest broadcast 48.6 ps after the mean clock at FF against the 22.5 ps counted on | flat timing, r34 |
+| Flat timing, release 1.3 | met in both modes | +8.7 ps setup at SS, +8.9 ps hold at FF in func mode | flat timing, r34 |
+| SLVT share, release 1.3 | at most 32% per level | 18.2% (partition), 11.6% (top) | routed top check, r34 |
+| Outline, pins and pin order, release 1.3 | release 1.2's | equal to release 1.2's final DEFs at both levels (`frozen` with ports, pins, pin order and outline) | r34 |
+| Static IR drop, release 1.3 | 1.0% partition, 1.5% top, 2% VDDA | partition 0.45%; top VDD 1.21%, VSS 1.28%, VDDA 0.06% | r34 |
+| Spare reach, release 1.3 | every standard cell within 30 um of a complete island | worst 26.8 um (partition, 22 islands), 27.9 um (top, 37 islands) | spare reach check, r34 |
+| Workload at 750 ps, release 1.3 | 2 events per cycle, 0 lost, at most 2 walk cycles per descriptor, latency at most 14 cycles, near = far | 2.000, 0 lost, 1.807, 12 cycles, difference 0; LATENCY_MAX 12 in every `workload` seed 1 to 64 at 750 and 800 ps after the G8 fix | bench workload, r34, r32 |
 | Unknown start, release 1.3 | no probe lost | 0 lost from the unknown start in `one_flow` and `contention`, every one of 132 runs passes | r26 |
 | Spare reach | every standard cell within 30 um (Manhattan) of a complete island | worst 26.4 um (partition, 24 islands), 26.9 um (top, 31 islands); fails with the central island removed | spare reach check, r20 |
 | Ring-domain spares beside the ring node | at least two within 20 um | two at 1.6 and 1.9 um (partition), 0.7 and 1.3 um (top) | spare reach check, r20 |
@@ -149,23 +150,24 @@ design and three of the testbench, each also in release 1.2:
 - The candidate unit held its queue for a freed slot's final table while probes in flight kept arriving, so the
   minimum tree refused an uncontended probe and LATENCY_MAX read 15 cycles against 14 (`workload` seed 17 at
   750 ps, seed 10 at 800 ps; design review G8). `eco/r13/50_final_after_queue.patch` (commit `9a1782b`) pops
-  the taken probes first and holds launches while a table waits, and every `workload` seed then gives 12. The
-  release commit `d56a0c8` and releases 1.0 to 1.2 carry the fault.
+  the taken probes first and holds launches while a table waits, and every `workload` seed then gives 12.
+  Releases 1.0 to 1.2 and release 1.3's first release commit `d56a0c8` carry the fault.
 - `walk_races` (7 or 8 seeds of 64), `fast_dequeue` (seeds 27 and 62) and `contention` (seed 62 at 750 ps) fail
   on their stimulus or reference while the design follows the specification (design review G9 to G11). The
   testbench is locked for this release, so they stand as listed misses; the sign-off's seeds pass.
 
 Release 1.3 is otherwise open in these points:
 
-- The release run r30 ended `signoff: FAIL` on the top's sign-off alone, for the pending rows above. The top of
-  release 1.3 is therefore not signed off, while its partition is.
+- The release run r34 ended `signoff: FAIL` on the top's sign-off alone, for the pending rows above, as r30
+  did. The top of release 1.3 is therefore not signed off, while its partition is.
 - Releases 1.0 to 1.2 carry design review G1. A refresh of the candidate table that starts in the cycle of its
   slot's final request reads the freed slot's oldest key, inserts it after the end-of-table report, and leaves
   the entry valid for the next queue that takes the slot. Their benches pass at 800 ps with their sign-off
   seeds, and `walk_turnover` fails at 750 ps (seeds 1, 4, 5, 7, 14, 15 and 16 of 1 to 16) and at 800 ps with
   seeds 39 and 45 (run records r26 and r28). Release 1.3 fixes it.
-- The partition's broadcast inputs now set its worst setup path (+28.7 ps at SS), and the closest copies keep
-  about 18 ps of their 65% in flat timing. The top's routed repair clocks the walker's link response registers
+- The partition's broadcast inputs set its worst setup path (+28.7 ps at SS). In flat timing of r34 the
+  closest group is `u_row0`'s core scan output, with 1.3 ps of its 78% left, and the broadcasts keep at least
+  38 ps of their 65%. The top's routed repair clocks the walker's link response registers
   through one buffer each (release notes, section Closure), which the other releases do not do.
 
 - Three goals of release 1.2 were missed at the first runs and set again from them, each with its reason in the
@@ -280,18 +282,19 @@ runs in sequence:
    of both levels, the views, the scan input check, the spare reach check of each level and the floorplan
    checks of both first placements,
 3. the checks that releases 1.0, 1.1, 1.2 and 1.3 rebuilt to the final DEFs of their release runs r14, r18, r20
-   and r30,
+   and r34,
    the sensor's views, the failing case of the reach check, and the top's bench in every start mode on release
    1.3 (`check-bench-modes-1.3`, run record r26).
 
 Every step runs even where an earlier one failed, except that nothing runs after a failed build. The last lines
 list each step's verdict, which `build/signoff/summary.tsv` also holds, and the target fails unless every level
 gives SIGNOFF PASS and every own check passes, so with release 1.3's top at SIGNOFF OPEN it fails today. In the
-release run r30, on 15 cores, `make signoff` of release 1.3 took 1 h 33 min: 10 minutes for the release 1.0
-builds, 7 for the release 1.1 ECO, 10 for the spare base, 13 for release 1.2, 9 for both levels of release 1.3 on
-four threads, 13 and 20 minutes for the whole sign-offs of release 1.3 (partition, then top, whose coverage and
-mutants did not run), 6 for the 21 own checks and 5 for the start-mode check. `check-release-1.3` came after that
-run, so r30 did not run it. In run r25 `make signoff` of release 1.2 took 3 h 43 min, most of it in the whole
+release run r34, on 15 cores, `make signoff` of release 1.3 took 1 h 13 min: 6 minutes for the release 1.0
+builds, 5 for the release 1.1 ECO, 7 for the spare base, 10 for release 1.2, 7 for both levels of release 1.3 on
+four threads, 11 and 18 minutes for the whole sign-offs of release 1.3 (partition, then top, whose coverage and
+mutants did not run), 5 for the 21 own checks and 4 for the start-mode check. `check-release-1.3` compared with
+r30's DEFs until r34, so r34 left it out; it now compares with r34's, and passed in r34's build folder.
+In run r25 `make signoff` of release 1.2 took 3 h 43 min, most of it in the whole
 sign-offs of its four levels. Set `SIGNOFF_CORES` for the sign-off runs, `SIGNOFF_FLAGS=--record` after a
 change that moves the recorded figures, and `SIGNOFF_LOCK` to a lock file when only one whole sign-off may run on the machine at a time. The sign-off
 configurations read the layouts under `build/`, so you must keep `BUILD` at its default (`build` may be a link).
