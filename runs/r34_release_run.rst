@@ -122,9 +122,20 @@ channels at 10.32 um, the rows 45.7% full of logic cells and every top signal at
 release run. ``check-bench-modes-1.3`` passed all 132 runs on the patched tree, the unknown start losing no
 probe.
 
+After the run, ``make handoff`` in the same clone wrote release 1.3's views, notes and partition budgets with a
+manifest of ``9a1782b``, and its view checks passed. It first refused, since ``--record`` had changed
+``runs/signoff.csv`` in the clone and the manifest names only a clean checkout's files; with that file restored
+it passed.
+
+.. code-block:: text
+
+   check_views: PASS top_pin_shapes: 607 pin shapes on ['M5', 'M7', 'M9'] where the DEF has them
+   check_views: PASS
+
+CI (``.ci/run``) passed in 6 min 31 s on a clean clone of ``f803b63``, the commit that records this run.
+
 Not run or not checked
 ----------------------
 
 The top's coverage and mutants were not measured, since the sign-off takes them only from a bench whose every run
-passes (design review G2); run r33 gives them on a copy with the G2 check changed. The run was made once. CI was
-not part of it. The scan output group's 1.3 ps of margin in flat timing was not examined further.
+passes (design review G2); run r33 gives them on a copy with the G2 check changed. The run was made once. The scan output group's 1.3 ps of margin in flat timing was not examined further.

@@ -253,9 +253,8 @@ of release 1.3 ends SIGNOFF PARTIAL with its bench, coverage and mutant rows in 
 open). The function and four-state checks of releases 1.0 to 1.2 and of the spare base are left out, since they
 ran at their sign-off on RTL that `rtl/` and the patches now hold. The function checks run beside the layout flow
 on every core of the machine (`SIGNOFF_CORES`, `nproc` by default), while the layout flow keeps four threads so
-that its results repeat. On a clean clone of commit `021366d`, `.ci/run` passed in 7 minutes (427 s) on the
-machine's 15 cores with nothing else running; on `9fd4bef` it took 10 minutes with the last minutes of a sign-off
-run beside it. The CI of release 1.2 took 16 minutes.
+that its results repeat. On a clean clone of commit `f803b63`, with the final table patch, `.ci/run` passed in
+7 minutes (391 s) on the machine's 15 cores with nothing else running, and on `021366d` in 427 s. The CI of release 1.2 took 16 minutes.
 
 Each of the project's own checks was seen to fail on a bad input once, as run record r09 shows, and its `test-*`
 target repeats that run.
