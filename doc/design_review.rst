@@ -688,10 +688,11 @@ release 1.2 that the new period's stimulus showed.
        launched while one waits, and the table starts once the queue, its
        input register and the take are empty
        (``eco/r13/50_final_after_queue.patch``).
-     - ``workload`` seeds 1 to 64 at 0.75 and 0.8 ns, LATENCY_MAX 12 in
-       every run, and every test with seeds 1 to 64 at both periods (run
-       record r32)
-     - fixed in 1.3
+     - ``workload`` seeds 1 to 256 at 0.75 and 0.8 ns: before the fix 6
+       fail, after it seed 87 at 0.75 ns alone, with the queue filled
+       during a refresh read that held the pops with no final table
+       waiting (run record r32)
+     - fixed in 1.3 for the final table, open for a refresh read
    * - G9
      - ``walk_races`` fails 8 of seeds 1 to 64 at 0.75 ns and 7 at 0.8 ns
        (release 1.2: 3 at 0.8 ns) with a key above THRESHOLD never

@@ -28,9 +28,9 @@ RTL is release 1.2's patched tree with five more patches:
        request arrives (design review G1, run record r28)
    * - ``eco/r13/50_final_after_queue.patch``
      - the candidate unit pops its taken probes ahead of a waiting final
-       table, and no probe launches while a table waits, so that the
-       minimum tree never refuses an uncontended probe (design review G8,
-       run record r32)
+       table, and no probe launches while a table waits, so that a final
+       table no longer makes the minimum tree refuse an uncontended probe
+       (design review G8, run record r32)
 
 The constraints are ``flow/constraints/sketch_row_750*.sdc`` and
 ``occupancy_sampler_750*.sdc``. The core period is 750 ps, and the south
@@ -251,8 +251,10 @@ bench with seeds 1 to 64 at 750 and 800 ps. In ``workload`` seed 17 at 750
 ps and seed 10 at 800 ps LATENCY_MAX read 15 cycles, on release 1.2's RTL as
 well: the candidate unit held its queue for a freed slot's final table, and
 the minimum tree refused an uncontended probe (design review G8).
-``eco/r13/50_final_after_queue.patch`` fixes it, and every ``workload`` seed
-then gives 12. ``walk_races`` (7 or 8 seeds), ``fast_dequeue`` (seeds 27 and
+``eco/r13/50_final_after_queue.patch`` fixes the final table's part. Of
+``workload`` seeds 1 to 256 at both periods 6 failed before it and 1 after
+it: seed 87 at 750 ps still reads 15 cycles, after a refresh read alone held
+the pops while probes in flight filled the queue. That part of G8 is open. ``walk_races`` (7 or 8 seeds), ``fast_dequeue`` (seeds 27 and
 62) and ``contention`` (seed 62 at 750 ps) fail on their stimulus or
 reference while the design follows the specification, and stand as listed
 misses of the locked bench (G9 to G11). At 750 ps the top's

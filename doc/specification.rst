@@ -719,7 +719,9 @@ final table waits, and the table starts once the queue, its input register and
 the tree's take are empty. Releases 1.0 to 1.2 sent the table first and held
 the queue meanwhile, so that the probes in flight could fill it. The tree then
 refused an uncontended probe, which reached its minimum in 15 cycles
-(design review G8).
+(design review G8). A refresh read still holds the queue for its two cycles
+while probes in flight arrive, and in release 1.3 the tree refused a probe
+after one in 1 of 256 ``workload`` seeds at 750 ps.
 
 A minimum at or above THRESHOLD passes. At its reset value
 THRESHOLD lets every minimum pass, so you should write it before you enable

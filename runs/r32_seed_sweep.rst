@@ -5,8 +5,9 @@ The sign-off runs each test of the top's testbench with one seed. This run ran e
 0.75 and 0.8 ns on release 1.3's patched tree, and the failing tests on release 1.2's, to see what the one seed
 hides. Four kinds of failure came out, each on a few seeds and each in release 1.2 as well. One is a fault of the
 design: the candidate unit held its queue for a final table, and the minimum tree refused an uncontended probe,
-whose latency reached 15 cycles against the limit of 14. ``eco/r13/50_final_after_queue.patch`` fixes it in
-release 1.3 (design review G8). The other three are faults of the testbench's stimulus or reference, with the
+whose latency reached 15 cycles against the limit of 14. ``eco/r13/50_final_after_queue.patch`` fixes that in
+release 1.3 (design review G8), and a later sweep found the same refusal after a refresh read alone, in one
+seed of 256, which stays open (section Seeds beyond 64). The other three are faults of the testbench's stimulus or reference, with the
 design doing what the specification says, and they stand as listed misses, since the testbench is locked for
 this release (design review G9 to G11).
 
@@ -159,12 +160,44 @@ carries 765, the minimum without the retry. The bench accepts only the count bef
 count after the retry (766). Accepting the count that any measuring packet left passed seeds 1 to 64 at both
 periods and still failed a copy of the design that reports inserts one cell low.
 
+Seeds beyond 64
+---------------
+
+After the release run r34, every test ran again with seeds 65 to 128 at 0.75 ns on the patched tree, and
+``workload`` with seeds 1 to 256 at both periods with and without the patch.
+
+.. list-table:: ``workload``, seeds 1 to 256: runs by LATENCY_MAX
+   :header-rows: 1
+
+   * - Tree
+     - 0.75 ns
+     - 0.8 ns
+   * - without the patch
+     - 248 at 12, 5 at 14, 3 at 15 (seeds 17, 80 and 86 fail)
+     - 246 at 12, 7 at 14, 2 at 15, 1 at 16 (seeds 10, 175 and 229 fail)
+   * - with the patch
+     - 255 at 12, 1 at 15 (seed 87 fails)
+     - 256 at 12
+
+The patch removes every refusal that a final table caused, but not all refusals. In seed 87 at 0.75 ns, which
+passes without the patch, the latency monitor of the trace above shows the tree refusing one uncontended probe
+at cycle 8556 with the queue full after a refresh read alone had held the pops, with no final table waiting.
+A refresh starts only with the queue empty, but probes that are already in flight then arrive during its read.
+The patch moves the probes' timing, so this case now meets seed 87 instead of others. This part of G8 is not
+fixed in release 1.3.
+
+Of the other tests with seeds 65 to 128, ``walk_races`` seeds 67 and 101 and ``fast_dequeue`` seeds 125 and 126
+fail with the errors of G9 and G10, and ``contention`` seed 101 and ``seed_change`` seed 80 with a measurement one
+cell above the insert's count, the error of G11 (``count 2078, counted 2079`` in ``seed_change``). These were not
+traced.
+
 Not checked
 -----------
 
 The sweeps ran in the four-state simulator from registers at 0, not in the sign-off's Verilator build and not
 from the unknown start; the release run's ``check-bench-modes-1.3`` runs the fixed design in those modes. Seeds
-above 64 were not run. The traces of the testbench faults covered every failing run of their tests, and the
+above 128, and above 256 for ``workload``, were not run, and the tests other than ``workload`` ran seeds 65 to
+128 at 0.75 ns only. The traces of the testbench faults covered every failing run of their tests, and the
 latency trace two seeds and the monitor's count of refusals. No test fills a final table of eight entries with
 the latency checked, and a probe that waited in the rows and arrives while a table waits was not seen. The
 testbench fixes above are not applied, since the testbench is locked for this release, and releases 1.0 to 1.2

@@ -2,7 +2,7 @@ r34: release run of release 1.3 with the final table fix
 ========================================================
 
 Run r32 found that the candidate unit held its queue for a freed slot's final table, so that the minimum tree
-could refuse an uncontended probe, and ``eco/r13/50_final_after_queue.patch`` fixes it in the top's RTL (design
+could refuse an uncontended probe, and ``eco/r13/50_final_after_queue.patch`` fixes that in the top's RTL (design
 review G8). The patch changes the top alone, so release 1.3 was built and signed off again from a clean checkout
 of the patched commit ``9a1782b``.
 

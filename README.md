@@ -24,7 +24,8 @@ in its RTL. A candidate table refresh could start in the cycle of its slot's fin
 into the freed slot after its end-of-table report (`eco/r13/40_refresh_final.patch`, design review G1, r28).
 The candidate unit held its queue for a freed slot's final table, so the minimum tree could refuse an
 uncontended probe, whose latency then reached 15 cycles against the limit of 14
-(`eco/r13/50_final_after_queue.patch`, G8, r32). The minimum tree's `slow_id`, whose missing reset made the top
+(`eco/r13/50_final_after_queue.patch`, G8, r32). A refresh read can still do so, in 1 of 256 `workload` seeds
+at 750 ps (What is open). The minimum tree's `slow_id`, whose missing reset made the top
 lose probes from a four-state unknown start (r24), now resets (r26). The release run r34, `make signoff` from a
 clean checkout of commit `9a1782b`, took 1 h 13 min on 15 cores. The partition gives SIGNOFF PASS (+28.7 ps
 setup at SS, +13.6 ps hold at FF) and is signed off. The top gives SIGNOFF OPEN (+17.8 and +8.7 ps) and is not
@@ -84,7 +85,7 @@ The figures that release 1.1 did not move are those of release 1.0.
 | Outline, pins and pin order, release 1.3 | release 1.2's | equal to release 1.2's final DEFs at both levels (`frozen` with ports, pins, pin order and outline) | r34 |
 | Static IR drop, release 1.3 | 1.0% partition, 1.5% top, 2% VDDA | partition 0.45%; top VDD 1.21%, VSS 1.28%, VDDA 0.06% | r34 |
 | Spare reach, release 1.3 | every standard cell within 30 um of a complete island | worst 26.8 um (partition, 22 islands), 27.9 um (top, 37 islands) | spare reach check, r34 |
-| Workload at 750 ps, release 1.3 | 2 events per cycle, 0 lost, at most 2 walk cycles per descriptor, latency at most 14 cycles, near = far | 2.000, 0 lost, 1.807, 12 cycles, difference 0; LATENCY_MAX 12 in every `workload` seed 1 to 64 at 750 and 800 ps after the G8 fix | bench workload, r34, r32 |
+| Workload at 750 ps, release 1.3 | 2 events per cycle, 0 lost, at most 2 walk cycles per descriptor, latency at most 14 cycles, near = far | 2.000, 0 lost, 1.807, 12 cycles, difference 0; after the G8 fix LATENCY_MAX is 12 in `workload` seeds 1 to 256 at 800 ps and in all but seed 87 at 750 ps, which reads 15 (G8, open in part) | bench workload, r34, r32 |
 | Unknown start, release 1.3 | no probe lost | 0 lost from the unknown start in `one_flow` and `contention`, every one of 132 runs passes | r26 |
 | Spare reach | every standard cell within 30 um (Manhattan) of a complete island | worst 26.4 um (partition, 24 islands), 26.9 um (top, 31 islands); fails with the central island removed | spare reach check, r20 |
 | Ring-domain spares beside the ring node | at least two within 20 um | two at 1.6 and 1.9 um (partition), 0.7 and 1.3 um (top) | spare reach check, r20 |
@@ -150,8 +151,10 @@ design and three of the testbench, each also in release 1.2:
 - The candidate unit held its queue for a freed slot's final table while probes in flight kept arriving, so the
   minimum tree refused an uncontended probe and LATENCY_MAX read 15 cycles against 14 (`workload` seed 17 at
   750 ps, seed 10 at 800 ps; design review G8). `eco/r13/50_final_after_queue.patch` (commit `9a1782b`) pops
-  the taken probes first and holds launches while a table waits, and every `workload` seed then gives 12.
-  Releases 1.0 to 1.2 and release 1.3's first release commit `d56a0c8` carry the fault.
+  the taken probes first and holds launches while a table waits. Of `workload` seeds 1 to 256 at 750 and
+  800 ps, 6 failed before the patch and 1 after it: seed 87 at 750 ps still reads 15 cycles, from a refresh read
+  that held the pops while probes in flight filled the queue. That part of G8 is open in release 1.3. Releases
+  1.0 to 1.2 and release 1.3's first release commit `d56a0c8` carry the whole fault.
 - `walk_races` (7 or 8 seeds of 64), `fast_dequeue` (seeds 27 and 62) and `contention` (seed 62 at 750 ps) fail
   on their stimulus or reference while the design follows the specification (design review G9 to G11). The
   testbench is locked for this release, so they stand as listed misses; the sign-off's seeds pass.
