@@ -141,12 +141,12 @@ bench check read from the workload run.
   with the final table patch below (run record r33), and 25 of 30 without it, one short of the specification's
   26 (r31). The patch moves the probes' timing so that `workload` seed 1 catches mutant 8 (one clock gate's test
   enable inverted in `u_row2`) and `walk_turnover` seed 5 catches mutant 22 (bit 19 of the spine's `probe_busy`
-  stuck at 0). Without the patch most other seeds of those tests and of `overflow` catch them, and the sign-off's
+  stuck at 0). Without the patch many other seeds of those tests and of `overflow` catch them, and the sign-off's
   seeds do not (design review G7). Both the G2 check and more seeds are changes to the testbench, which this
   release's lock rules out.
 
-A sweep of the top's testbench over seeds 1 to 64 at 750 and 800 ps (run record r32) found one fault of the
-design and three of the testbench, each also in release 1.2:
+A sweep of the top's testbench over seeds 1 to 64 at 750 and 800 ps, and some tests further (run record r32),
+found one fault of the design and three of the testbench, each also in release 1.2:
 
 - The candidate unit held its queue for a freed slot's final table while probes in flight kept arriving, so the
   minimum tree refused an uncontended probe and LATENCY_MAX read 15 cycles against 14 (`workload` seed 17 at
