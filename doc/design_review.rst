@@ -691,7 +691,11 @@ release 1.2 that the new period's stimulus showed.
      - ``workload`` seeds 1 to 256 at 0.75 and 0.8 ns: before the fix 6
        fail, after it seed 87 at 0.75 ns alone, with the queue filled
        during a refresh read that held the pops with no final table
-       waiting (run record r32)
+       waiting (run record r32). The cause is the probes in flight, which
+       reach 6 to 8 while row results come late; limiting them to five and
+       starting a table with at most three passed every seed
+       (``eco/proposed/60_flight_limit.patch``, run record r35), not
+       applied in 1.3.
      - fixed in 1.3 for the final table, open for a refresh read
    * - G9
      - ``walk_races`` fails 8 of seeds 1 to 64 at 0.75 ns and 7 at 0.8 ns

@@ -254,7 +254,9 @@ the minimum tree refused an uncontended probe (design review G8).
 ``eco/r13/50_final_after_queue.patch`` fixes the final table's part. Of
 ``workload`` seeds 1 to 256 at both periods 6 failed before it and 1 after
 it: seed 87 at 750 ps still reads 15 cycles, after a refresh read alone held
-the pops while probes in flight filled the queue. That part of G8 is open. ``walk_races`` (7 or 8 seeds), ``fast_dequeue`` (seeds 27 and
+the pops while probes in flight filled the queue. That part of G8 is open.
+A limit on the probes in flight, ``eco/proposed/60_flight_limit.patch``,
+removes it in simulation and is not applied (run record r35). ``walk_races`` (7 or 8 seeds), ``fast_dequeue`` (seeds 27 and
 62) and ``contention`` (seed 62 at 750 ps) fail on their stimulus or
 reference while the design follows the specification, and stand as listed
 misses of the locked bench (G9 to G11). At 750 ps the top's

@@ -389,3 +389,14 @@ SRAM views are estimates.
      - clean (sign-off drc)
      - 45,986 (18.2% SLVT), 43,073 (11.6% SLVT)
      - 124.4 x 146.3 um, 335.2 x 307.5 um
+   * - r35
+     - occupancy_sampler
+     - RTL: the last ``workload`` refusal traced to probes in flight (6 to 8 after late row results); a limit of five
+       in ``eco/proposed/60_flight_limit.patch`` gives LATENCY_MAX 12 in every seed 1 to 256, not applied
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run

@@ -153,8 +153,10 @@ found one fault of the design and three of the testbench, each also in release 1
   750 ps, seed 10 at 800 ps; design review G8). `eco/r13/50_final_after_queue.patch` (commit `9a1782b`) pops
   the taken probes first and holds launches while a table waits. Of `workload` seeds 1 to 256 at 750 and
   800 ps, 6 failed before the patch and 1 after it: seed 87 at 750 ps still reads 15 cycles, from a refresh read
-  that held the pops while probes in flight filled the queue. That part of G8 is open in release 1.3. Releases
-  1.0 to 1.2 and release 1.3's first release commit `d56a0c8` carry the whole fault.
+  that held the pops while probes in flight filled the queue. That part of G8 is open in release 1.3. A limit
+  of five probes in flight (`eco/proposed/60_flight_limit.patch`, run record r35) removes it in all 512 runs,
+  but the top was not laid out or signed off with it, so it is not applied. Releases 1.0 to 1.2 and release
+  1.3's first release commit `d56a0c8` carry the whole fault.
 - `walk_races` (7 or 8 seeds of 64), `fast_dequeue` (seeds 27 and 62) and `contention` (seed 62 at 750 ps) fail
   on their stimulus or reference while the design follows the specification (design review G9 to G11). The
   testbench is locked for this release, so they stand as listed misses; the sign-off's seeds pass.
