@@ -1,5 +1,5 @@
 r35: probes in flight, the rest of the candidate queue's refusals
-================================================================
+=================================================================
 
 With ``eco/r13/50_final_after_queue.patch`` one ``workload`` run of 512 still gave LATENCY_MAX 15: seed 87 at
 0.75 ns, after a refresh read (run r32, design review G8). This run traced it and found that the refresh read only
