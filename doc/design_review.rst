@@ -165,8 +165,8 @@ their own table below.
        their live descriptors again without adding, and sends each key as a
        zero-length probe ahead of sampled probes.
      - ``standing_flow``
-     - fixed, run passes. The pass does not reach queues dequeued more often
-       than about once in 7 cycles, which is listed as a known weakness.
+     - fixed, run passes. The pass does not reach queues dequeued at least
+       once in 9 cycles, which is listed as a known weakness.
    * - R5
      - A set flag for a draining queue has no defined outcome, so the queue
        can end up unmonitored or lose other flows' cells.
@@ -306,11 +306,11 @@ Findings on commit d3370b9
      - ``check-scan-inputs-occupancy_sampler``, ``test-check-scan-inputs``, sign-off exceptions
      - fixed
    * - V8
-     - A queue dequeued more often than about once in 7 cycles is reached
-       neither by the re-lookup of an overtaken walk nor by the probe pass, so
-       its original packets stay uncounted and a heavy standing flow in it can
-       go unreported. The specification states no bound after which such a
-       slot's counts and entries are exact.
+     - A queue dequeued more often than about once in 7 cycles is not reached
+       by the re-lookup of an overtaken walk, and one dequeued at least once in
+       9 cycles not by the probe pass, so its original packets stay uncounted
+       and a heavy standing flow in it can go unreported. The specification
+       states no bound after which such a slot's counts and entries are exact.
      - moderate
      - The specification gives the bound: a queue's counts are exact once the walk position or the
        dequeue count reaches N, for a queue that the walk never catches from the dequeue of

@@ -807,7 +807,9 @@ controller must recover as the interface description says (section
 Resynchronisation after a ring reset): on a frame that does not come back
 whole, or a reply with code 5, it leaves the ring idle for at least one cycle
 and sends again from the frame whose outcome was lost. Each ``ring_rst_n``
-must stay low for at least two ``ring_clk`` cycles. With releases 1.0 and 1.1
+alone must stay low for at least two ``ring_clk`` cycles (20 ns), and
+``core_rst_n``, alone or with ``ring_rst_n``, for at least 4 ``ring_clk``
+cycles (40 ns) and 50 ``core_clk`` cycles. With releases 1.0 and 1.1
 every ``ring_rst_n`` must come from one source, and the controller must hold
 ``ring_in_valid`` low from the assertion of a ring reset until the third
 ``ring_clk`` edge after its release. Between two instances, ``ring_out``
@@ -953,8 +955,9 @@ Known weaknesses
        descriptor
      - slower take-in of short queues
      - ``walk_turnover``
-   * - Neither the re-lookup of an overtaken walk nor the probe pass reaches
-       a queue dequeued more often than about once in 7 cycles
+   * - The re-lookup of an overtaken walk does not reach a queue dequeued
+       more often than about once in 7 cycles, and the probe pass does not
+       reach one dequeued at least once in 9 cycles
      - such a queue's counts become exact only once the packets below its
        take-in position have left, and its standing flows can go unreported
        until then

@@ -226,7 +226,10 @@ holds changes nothing but EVENTS_TAKEN. For a monitored queue, the k-th dequeue
 from the slot's take-in cycle removes list position k, and events are added or
 subtracted by the position rules of the specification (section Data path,
 Positions). Queues are first in, first out. A packet must carry the same key
-and length at its enqueue, in its descriptor and at its dequeue.
+and length at its enqueue, in its descriptor and at its dequeue. A packet of
+length 0 is sent to the rows like any other, as a lane with delta 0. On the
+walk lane it is then handled as a zero-length update, which is always the
+probed lane.
 
 .. list-table:: Event outcome for a monitored queue
    :header-rows: 1
@@ -640,8 +643,10 @@ Reads are posted. A read of a core register crosses to the core and its value
 lands in the node's read-data register at most 5 ring cycles after the read's
 header reached the node. The next frame to the node, of any kind, returns it
 in W3 with its address in W2[7:0]. A frame that needs the core before then is
-refused with code 2, and its W3 still holds the earlier read. Reads of the
-top's ring-domain registers (SENSOR, SENSOR_CTRL) complete at once, need no
+refused with code 2, and its W3 still holds the earlier read. A read of an
+unlisted address completes with code 3 and read data 0, so the next frame to
+the node returns its address in W2[7:0] and 0 in W3. Reads of the top's
+ring-domain registers (SENSOR, SENSOR_CTRL) complete at once, need no
 handshake, and are likewise returned by the next frame.
 
 A write of a core register crosses by the same handshake, with address and
@@ -709,7 +714,8 @@ Top (hop 0 within the instance)
      - R
      - core
      - 0
-     - valid enqueue and dequeue events accepted at the south edge
+     - every valid enqueue and dequeue outside the core reset and the clear
+       after it, whether sampling is enabled or not
    * - 0x12
      - CNG_DROPPED
      - R
@@ -739,20 +745,25 @@ Top (hop 0 within the instance)
      - R
      - core
      - 0
-     - longest uncontended result of each row, broadcast launch to minimum
-       tree input, cycles
+     - longest uncontended result of each row in cycles, counted as the
+       difference of stages 4 and 11 of the specification's latency budget
+       (broadcast launch to minimum tree input), 7 without contention
    * - 0x1A, 0x1B
      - DESCRIPTORS lo, hi
      - R
      - core
      - 0
-     - descriptor responses processed
+     - descriptor read answers of walks that still run, added or skipped.
+       Head lookups, answers that arrive after their walk ended and probe
+       pass reads are not counted.
    * - 0x1C, 0x1D
      - WALK_CYCLES lo, hi
      - R
      - core
      - 0
-     - cycles with at least one walk active
+     - cycles with at least one walk active. A walk is active from its
+       take-in's head lookup until the answer to its last request is
+       processed, a request outstanding at a drain included.
    * - 0x1E, 0x1F
      - PROBES lo, hi
      - R
@@ -833,10 +844,14 @@ and saturate. Every counter is cleared by a core reset and by nothing else.
 The two halves are read by separate frames with no snapshot, so you read hi,
 lo and hi again, and repeat if hi changed.
 
-Reads of core registers are refused with code 1 while the core is in reset or
-clearing, so that code is itself the sign that a clear is running, and a
-served read of STATUS shows ready (0b01). Writes to SEED[i] are refused with
-code 4 while sampling is enabled. A write to a read-only register changes
+Accesses to core registers are refused with code 1 while the core is in reset
+or clearing. A node learns of its core's clear through a two-flop
+synchroniser and one more ring register, and the top's node follows its own
+clear the same way. A core access whose reply word reaches the node within
+three ring cycles after the clear starts is therefore done, and a read of
+STATUS then shows 0b10 (clearing). After the clear ends, the node can still
+refuse with code 1 for up to three ring cycles. Writes to SEED[i] are refused
+with code 4 while sampling is enabled. A write to a read-only register changes
 nothing and answers code 0. Addresses not listed answer code 3.
 
 REVISION tells the releases apart. Its base-layer field is 0x12 from release
@@ -906,10 +921,11 @@ ends belongs to normal operation. The first core cycle after the clear accepts
 events and flags. The first frame may be driven at the third ``ring_clk``
 edge after ``ring_rst_n`` rises. The reset synchroniser releases the nodes
 after two edges, and the third edge leaves it one edge to resolve (release
-1.0 allowed the second edge, which had no such margin). A row's node refuses core accesses with
-code 1 from its first ring cycle after a reset until the row's ready state has
-crossed into the ring domain. A frame sent to a row just after ``ring_rst_n``
-alone can therefore be refused, and you then send it again.
+1.0 allowed the second edge, which had no such margin). Every node, the top's
+included, refuses core accesses with code 1 from its first ring cycle after a
+ring reset until its core's ready state has crossed into the ring domain. A
+frame sent to a node just after ``ring_rst_n`` alone can therefore be
+refused, and you then send it again.
 
 Resynchronisation after a ring reset
 ------------------------------------
@@ -923,7 +939,9 @@ run of words that leaves a node therefore begins with a header, and the nodes
 after a reset instance never see the rest of a frame. ``ring_out_valid``
 comes from a register alone. It goes low at the first ``ring_clk`` edge after
 ``ring_rst_n`` falls, so the word on ``ring_out`` when the reset asserts
-leaves whole. ``ring_rst_n`` must stay low for at least two ``ring_clk``
+leaves whole. ``ring_rst_n`` alone must stay low for at least two
+``ring_clk`` cycles (20 ns). ``core_rst_n``, alone or with ``ring_rst_n``,
+must stay low for at least 4 ``ring_clk`` cycles (40 ns) and 50 ``core_clk``
 cycles.
 
 An instance can be reset alone, and its ``ring_rst_n`` needs no common source
@@ -1042,7 +1060,10 @@ follows.
      - The drain waits for the response, counts nothing and ends as soon as no
        request or probe of the slot is outstanding.
    * - Ring writes during a core reset or clear
-     - Refused with code 1, nothing is written.
+     - Refused with code 1, nothing is written. A node follows its core's
+       clear up to three ring cycles late, so a write whose reply word
+       reaches it within three ring cycles after the clear starts is done as
+       at any other time (section Registers).
    * - A reset during a ring write
      - ``core_rst_n`` drops the write at both ends. At a ``ring_rst_n`` the
        write is done at most once and never replayed. No earlier write is

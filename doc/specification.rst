@@ -243,27 +243,29 @@ asynchronous reset:
 * ``rpt_valid``, so that it falls as the reset asserts.
 
 The ring nodes and ring targets take synchronous resets. Because such a reset
-acts one ring edge after it asserts, ``ring_out_valid`` is gated by the
-synchronised ring reset, the frame and request registers hold while their
-reset is asserted, and the target's valid and dropping terms are gated by the
-core reset. Every edge then behaves as with an asynchronous reset, and the
-handshake still drops requests from the moment either reset is asserted. In
-each row only the 8 flops of the reset synchronisers keep an asynchronous
-reset. The report fields other than ``rpt_kind`` have no reset, because
-``rpt_valid`` qualifies them.
+acts one ring edge after it asserts, the frame and request registers hold while
+their reset is asserted, and the target's valid and dropping terms are gated by
+the core reset. Every edge then behaves as with an asynchronous reset, and the
+handshake still drops requests from the moment either reset is asserted.
+``ring_out_valid`` comes from its register alone and falls at the first rising
+``ring_clk`` edge in reset, so the word on ``ring_out`` when the reset asserts
+leaves whole. In each row only the 8 flops of the reset synchronisers keep an
+asynchronous reset. The report fields other than ``rpt_kind`` have no reset,
+because ``rpt_valid`` qualifies them.
 
 Minimum length
 --------------
 
-Either reset, alone or with the other, must be held for at least 4
-``ring_clk`` cycles (40 ns). The design needs less. A ring reset of 1 ring
-cycle clears the ring nodes, and the core ends follow them within a few core
-cycles. A core reset needs 3 ring cycles. The ring node samples the core's
-busy state once a ring cycle, so it can still start a request in the first
-ring cycle of a core reset, and that request must reach the ring target while
-the target still drops requests. The 4 cycles specified leave one ring cycle
-to spare. In core cycles the minimum is 50 cycles, so every link response to a
-request made before a core reset reaches the port while the core is still in
+``ring_rst_n`` alone must be held for at least two ``ring_clk`` cycles (20 ns).
+``core_rst_n``, alone or with ``ring_rst_n``, must be held for at least 4
+``ring_clk`` cycles (40 ns) and 50 ``core_clk`` cycles. The design needs less.
+A ring reset of 1 ring cycle clears the ring nodes, and the core ends follow
+them within a few core cycles. A core reset needs 3 ring cycles. The ring node
+samples the core's busy state once a ring cycle, so it can still start a
+request in the first ring cycle of a core reset, and that request must reach
+the ring target while the target still drops requests. The 4 cycles specified
+leave one ring cycle to spare. The 50 core cycles let every link response to a
+request made before a core reset reach the port while the core is still in
 reset.
 
 
@@ -458,7 +460,10 @@ refresh probe is taken in that cycle is passed over, so that the next lowest
 slot that may end does so instead. The slot is then freed, unless a restart is
 pending (below). For a freed slot the candidate unit sends the final reports
 and clears the slot's valid bits. A slot freed at the end of slot stage cycle c
-can be taken again by a set flag processed in cycle c + 2.
+can be taken again by a set flag processed in cycle c + 2. A drain with
+nothing to wait for ends at the end of slot stage cycle t + 3 for a clear flag
+at the pins in port cycle t, so a set flag from port cycle t + 4 on can take
+the freed slot.
 
 A set flag for the queue of a draining slot is remembered as a pending restart,
 and a later clear flag cancels it. When the drain ends, a slot with a pending
@@ -560,9 +565,10 @@ a probed flag and a probe id. Lanes are steered in this order.
    has already left, and forwarding covers the new entry instead.
 3. A probed lane always takes a new entry, because an entry carries at most one
    probe id. Later unprobed lanes may merge into a probed entry.
-4. A lane that needs a new entry and finds the table full is dropped and
-   counted in UPDATES_LOST. If it was probed, its id is returned with
-   ``result_lost`` = 1.
+4. The entry that issues in a cycle leaves its place to that cycle's lanes,
+   so a lane that needs a new entry is dropped only when all DEPTH places are
+   taken after the issue. A dropped lane is counted in UPDATES_LOST. If it was
+   probed, its id is returned with ``result_lost`` = 1.
 
 Merged deltas cannot overflow the 16-bit entry delta, since an entry waits at
 most DEPTH cycles and takes at most 3 x 511 cells a cycle (27,594 at
@@ -654,10 +660,12 @@ Probe results
 When a probed entry is written, the counter's new value goes into the row's
 result FIFO with the probe id. A probe that was dropped goes through the same
 FIFO marked lost. Results of one cycle enter in this order: those already in
-the FIFO, then a lost probe, then the banks by index. The row sends at most
-one result a cycle. It marks a result ``result_waited`` when its entry did not
-issue in the first possible cycle, when the result waited in the FIFO, and for
-every lost result.
+the FIFO, then a lost probe, then the banks by index. A probe dropped at a full
+pending table, with the FIFO empty, is in the row's result register 3 cycles
+after its broadcast was in the row's input register, while an uncontended
+result takes 5. The row sends at most one result a cycle. It marks a result
+``result_waited`` when its entry did not issue in the first possible cycle,
+when the result waited in the FIFO, and for every lost result.
 
 Probes arrive at most one every two cycles, so the FIFO drains faster than it
 fills. A result that arrives when the FIFO is full is dropped, and no counter
@@ -832,10 +840,12 @@ descriptors of counting slots again and sends each key as a zero-length probe.
 A slot is marked for the pass when its walk ends on a live answer while the
 slot is counting. The mark is removed by the slot's drain start, its take-in, a
 restart of all slots and a fall of sampling. The pass visits marked slots in
-round robin, from the lowest marked slot above the last one visited. Walking,
-draining and pending slots are never visited. A slot whose take-in found an
-empty queue, so that positions below its boundary were never walked, reads
-nothing until those positions have been dequeued, because their keys were
+round robin. When a visit ends, the next one takes the lowest marked slot above
+the last one picked, and a picked slot that loses its mark before its head
+lookup ends that visit. The last pick is kept through a sampling disable.
+Walking, draining and pending slots are never visited. A slot whose take-in
+found an empty queue, so that positions below its boundary were never walked,
+reads nothing until those positions have been dequeued, because their keys were
 never counted. Its visit ends at the answer of the head lookup.
 
 Each visit starts with a fresh head lookup by queue id and then reads
@@ -878,10 +888,11 @@ Known weaknesses
 The block as built has these known weaknesses.
 
 * The probe pass reads one position in 16 cycles, so a round over long queues
-  takes 16 cycles per live position. Its first read comes 7 cycles after the
-  head lookup, so a queue dequeued at least once in 7 cycles is never read by
-  the pass, and one dequeued once in 8 to 15 cycles is read only near its head
-  (see `Probe pass for standing flows`_).
+  takes 16 cycles per live position. It plans its first read from the
+  registered answer of its lookup, so the first read comes 9 cycles after the
+  head lookup at the earliest. A queue dequeued at least once in 9 cycles is
+  never read by the pass, and one dequeued once in 10 to 15 cycles is read
+  only near its head (see `Probe pass for standing flows`_).
 * The probe pass takes up to one probe in eight, so a lone packet's own probe
   is taken less often while the pass runs.
 * Walks of short queues are slower than one descriptor in two cycles (see

@@ -209,7 +209,8 @@ Release 1.3 is otherwise open in these points:
   because the specification's limits give the top's ring outputs half the shift period outside and `u_row3`'s
   ring outputs drive them. This is the one budget that release 1.1 changes; every other group is kept by the top.
 - Walks of queues shorter than 7 packets take more than 2 cycles per descriptor. A queue dequeued more often
-  than about once in 7 cycles is reached neither by the re-lookup nor by the probe pass; its counts become exact
+  than about once in 7 cycles is not reached by the re-lookup, and one dequeued at least once in 9 cycles not by
+  the probe pass; its counts become exact
   only after its packets from before the head response have left (specification, section Queues that drain
   faster than the walk), which the `fast_dequeue` run checks.
 - The top's testbench cannot observe a single partition's result ports, because the sign-off refuses a bench
