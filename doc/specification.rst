@@ -113,7 +113,7 @@ stands (see `Floorplan`_).
    * - candidate entries per slot
      - 8
    * - candidate queue
-     - 4 entries
+     - 5 entries (4 before release 1.3)
    * - row result FIFO
      - 4 entries
    * - report queue
@@ -246,7 +246,12 @@ The ring nodes and ring targets take synchronous resets. Because such a reset
 acts one ring edge after it asserts, the frame and request registers hold while
 their reset is asserted, and the target's valid and dropping terms are gated by
 the core reset. Every edge then behaves as with an asynchronous reset, and the
-handshake still drops requests from the moment either reset is asserted.
+handshake still drops requests from the moment either reset is asserted. The
+target registers the answer's data and code without the reset. One flop,
+loaded with them, samples the core reset and when set turns the whole answer
+into code 1 with data 0. A core reset that asserts at the clock edge that registers an answer
+therefore gives either the served answer or a refusal, never a mix of the two
+(from release 1.3, design review G12).
 ``ring_out_valid`` comes from its register alone and falls at the first rising
 ``ring_clk`` edge in reset, so the word on ``ring_out`` when the reset asserts
 leaves whole. In each row only the 8 flops of the reset synchronisers keep an
@@ -687,7 +692,9 @@ Probes and minimum tree
 A probe may go in a cycle in which sampling is active, no clear is running,
 the candidate queue is empty and no probe went in the previous cycle, so at
 most one update in two cycles is probed. From release 1.3 it must also find no
-final table waiting (section Candidate unit). It goes when at least one lane is
+final table waiting and fewer than five probes in flight (section Candidate
+unit). A probe is in flight from its launch until the minimum tree takes it or
+its id is retired. It goes when at least one lane is
 valid. The lane is chosen by a 16-bit LFSR (x^16 + x^15 + x^13 + x^4 + 1,
 loaded with 0xACE1 at reset) that steps every cycle. The first lane tried is
 the LFSR value modulo 3, then the next two in lane order, wrapping from 2 to
@@ -718,18 +725,21 @@ The minimum tree compares the four results with THRESHOLD and hands them to the
 queue through a register, and the minimum is taken beyond it, because the queue
 is far from the tree. The queue counts a probe from the cycle in which the tree
 takes it, so the extra cycle changes neither the launch rule nor the latency
-figures. No probe is launched while the queue is not empty, so the unit never
-refuses a probe.
+figures.
+
+The unit holds its pops during a victim search of a full slot, after a
+replacement insert, during a refresh read and while it sends a final table of
+up to eight entries, and row results that come late let several probes reach
+the tree in a burst. In release 1.3 the queue has five places, and a probe is
+launched only while the queue is empty and fewer than five probes are in
+flight. Every probe in flight therefore has a place, and the tree takes it
+however long the pops are held. An assertion in the minimum tree stops a
+simulation in which the queue refuses a probe (design review G8).
 
 The final reports of a freed slot share the unit with the queue. From release
 1.3 the probes already taken are popped first, no probe is launched while a
 final table waits, and the table starts once the queue, its input register and
-the tree's take are empty. Releases 1.0 to 1.2 sent the table first and held
-the queue meanwhile, so that the probes in flight could fill it. The tree then
-refused an uncontended probe, which reached its minimum in 15 cycles
-(design review G8). A refresh read still holds the queue for its two cycles
-while probes in flight arrive, and in release 1.3 the tree refused a probe
-after one in 1 of 256 ``workload`` seeds at 750 ps.
+the tree's take are empty.
 
 A minimum at or above THRESHOLD passes. At its reset value
 THRESHOLD lets every minimum pass, so you should write it before you enable

@@ -97,5 +97,5 @@ reason = "held stable from before the request toggle changes until the acknowled
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_target.ack_rdata", "u_ring_target.ack_code"]
+from = ["u_ring_target.answer_data", "u_ring_target.answer_code", "u_ring_target.answer_refused"]
 reason = "held stable from before the acknowledge toggle changes until the next request; taken when the synchronised toggle changes"
