@@ -75,7 +75,8 @@
       "+test=drain +seed=9",
       "+test=walk_races +seed=10",
       "+test=standing_flow +seed=11",
-      "+test=fast_dequeue +seed=12"
+      "+test=fast_dequeue +seed=12",
+      "+test=sustained_slot +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

@@ -609,11 +609,13 @@ release 1.2 that the new period's stimulus showed.
        RTL, and seed 7, which the sign-off runs, passed there by its draw.
      - moderate
      - None in the design, since gating ``ring_out_valid`` with the reset
-       brings back R5. The testbench is locked for this release, so the
-       item stands open in the pending list.
+       brings back R5. The top bench's check follows R5
+       (``eco/r13/90_ring_reset_check.patch``): a reset asserted while
+       ``ring_clk`` is high lets the first falling edge in reset see the
+       leaving word, and every later edge in reset is judged as before.
      - ``resets`` seeds 1 to 12 at 0.8 and 0.75 ns (release notes,
        section Release 1.3)
-     - open
+     - fixed in 1.3
    * - G3
      - Release 1.2's partition shares at 750 ps: the top's wires across the
        spine take as long as at 800 ps, so flat timing put eight func
@@ -687,16 +689,17 @@ release 1.2 that the new period's stimulus showed.
      - Taken probes are popped ahead of a waiting final table, no probe is
        launched while one waits, and the table starts once the queue, its
        input register and the take are empty
-       (``eco/r13/50_final_after_queue.patch``).
-     - ``workload`` seeds 1 to 256 at 0.75 and 0.8 ns: before the fix 6
-       fail, after it seed 87 at 0.75 ns alone, with the queue filled
-       during a refresh read that held the pops with no final table
-       waiting (run record r32). The cause is the probes in flight, which
-       reach 6 to 8 while row results come late; limiting them to five and
-       starting a table with at most three passed every seed
-       (``eco/proposed/60_flight_limit.patch``, run record r35), not
-       applied in 1.3.
-     - fixed in 1.3 for the final table, open for a refresh read
+       (``eco/r13/50_final_after_queue.patch``). The probes in flight, which
+       reached 6 to 8 while row results came late, are limited to five, and
+       the queue has five places, so every probe in flight has one however
+       long the unit holds its pops (``eco/r13/60_flight_limit.patch``). An
+       assertion in the minimum tree stops a run in which the queue refuses
+       a probe.
+     - ``workload`` seeds 1 to 256 at 0.75 and 0.8 ns, and
+       ``sustained_slot``, one congested queue with a full candidate table
+       and an enqueue every cycle, which read 16 and 17 before the limit
+       (run records r32, r35 and r36)
+     - fixed in 1.3
    * - G9
      - ``walk_races`` fails 8 of seeds 1 to 64 at 0.75 ns and 7 at 0.8 ns
        (release 1.2: 3 at 0.8 ns) with a key above THRESHOLD never
@@ -734,3 +737,25 @@ release 1.2 that the new period's stimulus showed.
        failed a design that reports inserts one cell low.
      - seeds 1 to 64 at 0.75 and 0.8 ns (run record r32)
      - open
+   * - G12
+     - A read or write whose request the ring target presents on the
+       register bus for one core cycle, with ``core_rst_n`` asserting within
+       the setup and hold window of the edge that ends that cycle. The
+       synchronised reset, asserted asynchronously, selected the D inputs
+       of the 16 data and 3 code flops of the acknowledge, which the ring
+       node reads, so each flop could resolve on its own, and the node
+       could take code 0 with data that mixed the register's bits with
+       zeros. A CONTROL or THRESHOLD write could be reported done while the
+       reset set the register to its default. Every ring target has it, in
+       releases 1.0 to 1.3 before this fix.
+     - serious
+     - The answer's data and code are registered without the reset, and one
+       flop loaded with them samples the reset and turns the whole answer
+       into code 1 with data 0 (``eco/r13/70_ring_answer.patch``, both
+       levels). No simulation shows the fault, so a check of the
+       synthesized netlists stands in: among the flops whose outputs the
+       ring node takes as the answer, at most one may have the synchronised
+       core reset in the cone of its D input.
+     - ``check-answer-reset`` on both levels' netlists, which fails on
+       release 1.3 before this fix (run record r36)
+     - fixed in 1.3
