@@ -32,3 +32,44 @@ test-flat-least-budget: 750-flat-occupancy_sampler
 	    || { echo "test-flat-least-budget: the broadcast's budget is not in signoff/sketch_row_750.toml once"; exit 1; }
 	$(PYTHON) scripts/flat_report.py $(BUILD)/checks_750/flat/occupancy_sampler --limits $(R13_LEAST_CASE) \
 	    --judge $(TOP_PARTITIONS) --expect-under $(R13_LEAST_GROUPS) --out $(dir $(R13_LEAST_CASE))/report.rst
+
+# Hand-off constraints of each level and mode against the reference pins of the sign-off run at the slow corner,
+# with the other corners' choices printed
+define handoff_reference_rules
+.PHONY: check-handoff-references-$(1)-$(2)
+check-handoff-references-$(1)-$(2): $(3)/constraints/$(1)_$(2).sdc
+	$$(PYTHON) scripts/check_handoff_references.py --sdc $$< \
+	    --facts $$(BUILD)/signoff/$(1)_750/timing/$(2)/SS/sta.tsv \
+	    $$(foreach corner,TT FF,--other $$(corner)=$$(BUILD)/signoff/$(1)_750/timing/$(2)/$$(corner)/sta.tsv)
+endef
+$(foreach mode,$(CLOCK_MODES),$(eval $(call handoff_reference_rules,sketch_row,$(mode),$(ROW_750))))
+$(foreach mode,$(CLOCK_MODES),$(eval $(call handoff_reference_rules,occupancy_sampler,$(mode),$(TOP_750))))
+R13_HANDOFF_CHECKS := $(foreach level,sketch_row occupancy_sampler,\
+    $(foreach mode,$(CLOCK_MODES),check-handoff-references-$(level)-$(mode)))
+
+# Check that the reference check fails on a port delay counted from another register
+.PHONY: test-check-handoff-references
+test-check-handoff-references:
+	$(PYTHON) scripts/check_handoff_references.py --sdc tests/cases/handoff_references_good.sdc \
+	    --facts tests/cases/handoff_references_facts.tsv
+	$(PYTHON) scripts/check_handoff_references.py --sdc tests/cases/handoff_references_bad.sdc \
+	    --facts tests/cases/handoff_references_facts.tsv --expect-fail
+
+# Reset in the ring target's answer. Among the flops of a ring target that the ring node reads (data and code),
+# at most one may take the synchronised core reset into its data input. That reset asserts asynchronously, so
+# two such flops can resolve differently at an assertion near the clock edge and the node can take a mixed answer.
+ANSWER_CHECK = $(PYTHON) scripts/check_answer_reset.py
+ANSWER_CASE_NAMES := --target u_ring_target --node u_ring_node --reset-sync u_core_reset
+
+.PHONY: check-answer-reset-sketch_row_750 check-answer-reset-occupancy_sampler_750 test-check-answer-reset
+check-answer-reset-sketch_row_750: $(ROW_750)/synth/sketch_row.v
+	$(ANSWER_CHECK) $<
+
+check-answer-reset-occupancy_sampler_750: $(TOP_750)/synth/occupancy_sampler.v
+	$(ANSWER_CHECK) $<
+
+# Check that the check fails on a hand-made ring target whose answer flops all take the reset, and passes on one
+# that registers the answer without it and samples the reset in one flop
+test-check-answer-reset:
+	$(ANSWER_CHECK) tests/cases/answer_reset_bad.v $(ANSWER_CASE_NAMES) --expect-fail
+	$(ANSWER_CHECK) tests/cases/answer_reset_good.v $(ANSWER_CASE_NAMES)
