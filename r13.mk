@@ -127,18 +127,26 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call row_750_view_rules,$(corner))))
 $(ROW_750)/views/sketch_row.lef $(ROW_750)/views/sketch_row.v: $(ROW_750)/views/sketch_row_slow.lib
 
-# Constraints of each mode as the final layout resolves them, for the hand-off
-define row_750_mode_rules
-$(ROW_750)/constraints/sketch_row_$(1).sdc: $(ROW_750)/6_final.odb $(FLOW)/sketch_row/constraints.tcl \
-    $(CONSTRAINTS)/sketch_row_750_$(1).sdc $(CONSTRAINTS)/sketch_row_750.sdc
-	$$(call run_pnr_in,sketch_row,$(ROW_750),constraints,constraints_$(1),CLOCK_MODE=$(1) \
-	    SDC_FILE=$(CONSTRAINTS)/sketch_row_750_$(1).sdc)
+# Constraints of each mode for the hand-off, written by OpenSTA from the sign-off run's database, libraries and
+# parasitics of the slow corner, so that every port budget counts from the register that the sign-off chose. The
+# router's own timer and extraction each chose another register among near ties (run record r36).
+# r13_handoff_sdc_rules LEVEL FOLDER MODE LIBS
+define r13_handoff_sdc_rules
+$(2)/constraints/$(1)_$(3).sdc: $(2)/6_final.odb $(FLOW)/common/handoff_sdc.tcl $(CONSTRAINTS)/$(1)_750_$(3).sdc \
+    $(CONSTRAINTS)/$(1)_750.sdc $(BUILD)/signoff/$(1)_750/report.json
+	@mkdir -p $(2)/constraints $(2)/logs
+	@echo "constraints: $(1) $(3) on the sign-off run's parasitics, log in $(2)/logs/constraints_$(3).log"
+	@HANDOFF_DB=$(BUILD)/signoff/$(1)_750/layout/final.odb HANDOFF_LIBS="$(abspath $(LIB_FILES) $(4))" \
+	    HANDOFF_LIBERTY=$(BUILD)/signoff/$(1)_750/liberty \
+	    HANDOFF_SPEF=$(BUILD)/signoff/$(1)_750/parasitics/SS.spef HANDOFF_SDC=$(CONSTRAINTS)/$(1)_750_$(3).sdc \
+	    HANDOFF_OUT=$$@ openroad -no_splash -threads 1 -exit $(FLOW)/common/handoff_sdc.tcl \
+	    > $(2)/logs/constraints_$(3).log 2>&1 || { tail -20 $(2)/logs/constraints_$(3).log; exit 1; }
 endef
-$(foreach mode,$(CLOCK_MODES),$(eval $(call row_750_mode_rules,$(mode))))
+$(foreach mode,$(CLOCK_MODES),$(eval $(call r13_handoff_sdc_rules,sketch_row,$(ROW_750),$(mode),\
+    $(sketch_row_MACRO_LIBS))))
 
 .PHONY: layout-sketch_row-750
-layout-sketch_row-750: $(ROW_750)/6_final.gds $(ROW_750_VIEW_FILES) $(ROW_750)/reports/scan_chains.txt \
-    $(foreach mode,$(CLOCK_MODES),$(ROW_750)/constraints/sketch_row_$(mode).sdc)
+layout-sketch_row-750: $(ROW_750)/6_final.gds $(ROW_750_VIEW_FILES) $(ROW_750)/reports/scan_chains.txt
 	@grep -h "^views:" $(ROW_750)/logs/views_*.log
 
 # Top: the stages of release 1.0 at the speed grade's constraints, placed and timed against the 1.3 partition's
@@ -176,20 +184,13 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call top_750_view_rules,$(corner))))
 $(TOP_750)/views/occupancy_sampler.lef $(TOP_750)/views/occupancy_sampler.v: \
     $(TOP_750)/views/occupancy_sampler_slow.lib
 
-define top_750_mode_rules
-$(TOP_750)/constraints/occupancy_sampler_$(1).sdc: $(TOP_750)/6_final.odb \
-    $(FLOW)/occupancy_sampler/constraints.tcl $(CONSTRAINTS)/occupancy_sampler_750_$(1).sdc \
-    $(CONSTRAINTS)/occupancy_sampler_750.sdc
-	$$(call run_pnr_in,occupancy_sampler,$(TOP_750),constraints,constraints_$(1),$$(TOP_750_SETTINGS) \
-	    CLOCK_MODE=$(1) SDC_FILE=$(CONSTRAINTS)/occupancy_sampler_750_$(1).sdc)
-endef
-$(foreach mode,$(CLOCK_MODES),$(eval $(call top_750_mode_rules,$(mode))))
+$(foreach mode,$(CLOCK_MODES),$(eval $(call r13_handoff_sdc_rules,occupancy_sampler,$(TOP_750),$(mode),\
+    $(LIB_DIR)/fakeram7_64x256.lib views/pvt_sensor_ss.lib $(ROW_750)/views/sketch_row_slow.lib)))
 
 .PHONY: layout-occupancy_sampler-750 layouts-750
 layout-occupancy_sampler-750: $(TOP_750)/6_final.gds \
     $(foreach corner,$(VIEW_CORNERS),$(TOP_750)/views/occupancy_sampler_$(corner).lib) \
-    $(TOP_750)/reports/scan_chains.txt \
-    $(foreach mode,$(CLOCK_MODES),$(TOP_750)/constraints/occupancy_sampler_$(mode).sdc)
+    $(TOP_750)/reports/scan_chains.txt
 	@grep -h "^views:" $(TOP_750)/logs/views_*.log
 
 layouts-750: layout-sketch_row-750 layout-occupancy_sampler-750
