@@ -100,7 +100,8 @@ if {!$hold_test_pins} {
 
 # Resets
 # Both resets arrive raw and assert asynchronously into the synchronisers of both domains. Bound them to
-# 4 ns, a tenth of the shortest reset of 40 ns, so that every synchroniser sees the reset for most of its length,
+# 4 ns, a fifth of the shortest reset of two ring cycles (20 ns), so that every synchroniser sees the reset for most
+# of its length,
 # and drop hold, which has no meaning for them.
 set reset_inputs [get_ports {core_rst_n ring_rst_n}]
 set reset_bound 4000
