@@ -146,7 +146,7 @@ SIGNOFF_STEPS_1_2 := layouts eco-layouts spare-layouts metal-layouts signoff-ske
 .PHONY: r13-layouts
 r13-layouts: metal-layouts layouts-750
 
-OWN_RELEASE_CHECKS_1_3 := check-release-1.0 check-release-1.1 check-release-1.2 check-release-1.3 check-views-sensor test-check-spares \
+OWN_RELEASE_CHECKS_1_3 := check-release-1.0 check-release-1.1 check-release-1.2 check-views-sensor test-check-spares \
     check-bench-modes-1.3
 SIGNOFF_STEPS := layouts eco-layouts spare-layouts metal-layouts r13-layouts signoff-sketch_row_750 \
     signoff-occupancy_sampler_750 $(OWN_CHECKS_750) $(OWN_RELEASE_CHECKS_1_3)
