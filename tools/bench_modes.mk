@@ -36,3 +36,15 @@ check-bench-modes-1.3: $(BUILD)/r13/tree/patched $(METAL)/tree/patched
 	@period=$$($(call bench_modes_period,$(BENCH_MODES_1_3_DESIGN))) && \
 	echo "bench modes: files of $(BENCH_MODES_1_3_DESIGN) in $(BENCH_MODES_1_3_DIR)/files.f, period $$period ns" && \
 	bash tools/bench_modes.sh $(BENCH_MODES_1_3_DIR) $(BENCH_MODES_JOBS) $(BENCH_MODES_1_3_DIR)/files.f $$period pass
+
+# sustained_slot, one full slot under a sustained load, with seeds 1 to 8 at 0.75 and 0.8 ns. The sign-off's list
+# holds at most the specification's twelve runs, so the test runs here.
+SUSTAINED_DIR ?= $(BUILD)/sustained_slot
+SUSTAINED_SEEDS ?= 1 2 3 4 5 6 7 8
+.PHONY: check-sustained-slot
+check-sustained-slot: $(BUILD)/r13/tree/patched
+	@rm -rf $(SUSTAINED_DIR)
+	@mkdir -p $(SUSTAINED_DIR)
+	@{ $(call bench_modes_files,$(BENCH_MODES_1_3_DESIGN)); } > $(SUSTAINED_DIR)/files.f
+	bash tools/bench_seeds.sh $(SUSTAINED_DIR) $(BENCH_MODES_JOBS) $(SUSTAINED_DIR)/files.f sustained_slot \
+	    "$(SUSTAINED_SEEDS)" "0.75 0.8"
