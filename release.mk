@@ -106,7 +106,7 @@ $(eval $(call release_check_rules,spare,$(ROW_SPARE),$(TOP_SPARE),$(SPARE)))
 $(eval $(call release_check_rules,metal,$(ROW_METAL),$(TOP_METAL),$(METAL)))
 $(eval $(call release_check_rules,750,$(ROW_750),$(TOP_750),$(R13),sketch_row_750))
 OWN_CHECKS_750 += $(R13_FLOORPLAN_CHECKS) test-flat-least-budget $(R13_HANDOFF_CHECKS) test-check-handoff-references \
-    check-answer-reset-sketch_row_750 check-answer-reset-occupancy_sampler_750 test-check-answer-reset
+    check-answer-reset-sketch_row_750 check-answer-reset-occupancy_sampler_750 test-check-answer-reset check-sustained-slot
 
 # Release 1.1's layouts as they rebuild, against the final DEFs of its release run r18 (runs/r18_defs.sha256, as
 # sha256sum wrote it in that run's build folder)

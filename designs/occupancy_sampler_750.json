@@ -75,8 +75,7 @@
       "+test=drain +seed=9",
       "+test=walk_races +seed=10",
       "+test=standing_flow +seed=11",
-      "+test=fast_dequeue +seed=12",
-      "+test=sustained_slot +seed=13"
+      "+test=fast_dequeue +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
