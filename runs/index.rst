@@ -400,3 +400,15 @@ SRAM views are estimates.
      - not a layout run
      - not a layout run
      - not a layout run
+   * - r36
+     - both levels
+     - RTL and hand-off: a queue place for every probe in flight (``sustained_slot`` 12 cycles where the delivered
+       tree read 15 to 19), the ring target's answer through one reset flop, the hand-off constraints' reference
+       pins equal to the sign-off run's
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
