@@ -101,7 +101,6 @@ endef
 $(foreach level,sketch_row occupancy_sampler,$(eval $(call synth_rules,$(level))))
 $(foreach level,sketch_row,$(eval $(call layout_rules,$(level))))
 
-include tools/equivalence.mk
 include tools/xcheck.mk
 include $(FLOW)/sketch_row/stages.mk
 
@@ -142,10 +141,12 @@ check-floorplan-occupancy_sampler: $(BUILD)/occupancy_sampler/4_place.odb
 	$(PYTHON) scripts/check_top_floorplan.py --def $(BUILD)/occupancy_sampler/4_place.def \
 	    --partition-lef $(PARTITION_VIEWS)/sketch_row.lef
 
-# Check that the top's check fails on a bad placement: a far partition 12 nm off its pin tracks, no M3 blockage
+# Faults of a bad top placement: a far partition 12 nm off its pin tracks, no M3 blockage
+TOP_FLOORPLAN_FAULTS = 's/(- u_row2 \S+ \+ FIXED \( \d+ )(\d+)/$$1.($$2+12)/e; $$_ = "" if /^\s*- LAYER M3 RECT/'
+
+# Check that the top's check fails on a bad placement
 test-check-top-floorplan: $(BUILD)/occupancy_sampler/4_place.odb
-	perl -pe 's/(- u_row2 \S+ \+ FIXED \( \d+ )(\d+)/$$1.($$2+12)/e; $$_ = "" if /^\s*- LAYER M3 RECT/' \
-	    $(BUILD)/occupancy_sampler/4_place.def > $(BUILD)/occupancy_sampler/check_bad.def
+	perl -pe $(TOP_FLOORPLAN_FAULTS) $(BUILD)/occupancy_sampler/4_place.def > $(BUILD)/occupancy_sampler/check_bad.def
 	$(PYTHON) scripts/check_top_floorplan.py --def $(BUILD)/occupancy_sampler/check_bad.def \
 	    --partition-lef $(PARTITION_VIEWS)/sketch_row.lef --expect-fail
 
@@ -211,29 +212,55 @@ include trial.mk
 include r13.mk
 include r13_checks.mk
 
+# Equivalence of the placed partition with its RTL, in releases 1.0 and 1.3
+include tools/equivalence.mk
+
 # Wrong steps of the lookup window's count against the top's walk_races run
 include walk_window.mk
 
 # Sign-off of both levels, and the hand-off
 include release.mk
 
-# Continuous integration: the function checks of both levels of release 1.3 on its patched RTL, the four-state check
-# of that RTL, the reference model's tests, the chained-ring runs of releases 1.1 and 1.2 (every reset case on the
-# chain of 3, instance 1 on the chain of 16) with the failing reset cases on the spare base's ring node, the REVISION
-# patch of both spare base levels and the ring patch of both release 1.1 levels from their syntheses, the partition
-# through placement with its floorplan and scan check and the equivalence proof of its placed netlist, the top placed
-# against the routed partition with its floorplan check, the sensor's views, the early checks of both levels, and
-# the flat budget verdict on its bad case. The function and four-state checks of releases 1.0 to 1.2 and of the
-# spare base ran at their sign-off on RTL that the lock and the patches now hold, and are left out. The checks of
-# routed layouts and every ECO stage run in `make signoff`. The top's function checks take longest, so they start
-# first.
+# Continuous integration. On release 1.3's patched RTL: the function checks of both levels and the four-state check.
+# On release 1.3's layout flow at 750 ps: the partition through its first placement with its floorplan and scan
+# check, the equivalence proof of that placement against the patched RTL, the top placed against the routed
+# partition's views with its floorplan check (also run on a bad placement, which it must fail), and the early
+# sign-off of both levels on their first placements, the answer reset check of both levels' netlists, and
+# sustained_slot over seeds 1 to 8 at both periods. On releases 1.1 and 1.2: the chained-ring runs (every reset
+# case on the chain of 3, instance 1 on the chain of 16) with the failing reset cases on the spare base's ring node,
+# the ring patch of both release 1.1 levels and the REVISION patch of both spare base levels, each from its
+# syntheses. Beside these, the reference model's tests, the sensor's views, and the flat budget verdict, the answer
+# reset check and the hand-off reference check on their bad cases. The top's patches read the pin directions of
+# release 1.0's partition views, so release 1.0's partition is still laid out to its views. The function and four-state checks of releases 1.0 to 1.2 and of the spare base ran
+# at their sign-off on RTL that the lock and the patches now hold, and are left out. The checks of routed layouts
+# and every ECO stage run in `make signoff`.
 .PHONY: ci
-ci: function-occupancy_sampler_750 750-xcheck-occupancy_sampler 750-xcheck-sketch_row model-tests \
-    check-views-sensor ring-chain ring-chain-1.2-ci test-ring-chain-1.2 $(ROW_SPARE)/patch/patch.tcl \
-    $(TOP_SPARE)/patch/patch.tcl $(ROW_ECO)/patch/patch.tcl $(TOP_ECO)/patch/patch.tcl \
-    place-sketch_row check-floorplan-sketch_row equiv-sketch_row early-sketch_row \
-    check-floorplan-occupancy_sampler test-check-top-floorplan early-occupancy_sampler function-sketch_row_750 \
-    test-flat-budgets
+ci: $(R13)/tree/patched $(ECO_TREE)/patched $(SPARE)/tree/patched $(METAL)/tree/patched .WAIT \
+    ci-layout-750 function-occupancy_sampler_750 ci-patches ci-simulations
+
+# Groups of CI's jobs, each in a make of its own. Make starts a ready job only when its walk of the goals comes round
+# to it, so with all of them as goals of one make, each stage of release 1.3's layout waited minutes behind the
+# syntheses and simulations later in the list. The two groups with layout stages, release 1.3's with the checks
+# that read it and the patches' with release 1.0's partition, are the longest paths of CI, so each takes two job
+# slots of its own. The patched trees are written before any group starts, since every group reads them.
+CI_LAYOUT_750 := early-occupancy_sampler-750 place-sketch_row-750 check-floorplan-sketch_row-750 equiv-sketch_row-750 \
+    early-sketch_row-750 check-floorplan-occupancy_sampler-750 test-check-top-floorplan-750 \
+    check-answer-reset-sketch_row_750 check-answer-reset-occupancy_sampler_750
+CI_PATCHES := $(PARTITION_VIEWS)/sketch_row_slow.lib $(TOP_ECO)/patch/patch.tcl $(TOP_SPARE)/patch/patch.tcl \
+    $(ROW_ECO)/patch/patch.tcl $(ROW_SPARE)/patch/patch.tcl
+CI_SIMULATIONS := function-sketch_row_750 750-xcheck-occupancy_sampler 750-xcheck-sketch_row model-tests \
+    check-views-sensor ring-chain ring-chain-1.2-ci test-ring-chain-1.2 test-flat-budgets check-sustained-slot \
+    test-check-answer-reset test-check-handoff-references
+
+.PHONY: ci-layout-750 ci-patches ci-simulations
+ci-layout-750:
+	@$(MAKE) --no-print-directory -j 2 $(CI_LAYOUT_750)
+
+ci-patches:
+	@$(MAKE) --no-print-directory -j 2 $(CI_PATCHES)
+
+ci-simulations:
+	@$(MAKE) --no-print-directory $(CI_SIMULATIONS)
 
 # The ECO levels' function checks read the patched tree
 function-sketch_row_eco function-occupancy_sampler_eco: $(ECO_TREE)/patched

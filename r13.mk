@@ -106,6 +106,12 @@ $(eval $(call r13_stage,sketch_row,$(ROW_750),eco,$(ROW_750)/6_2_route.odb,6_2_e
 $(eval $(call r13_stage,sketch_row,$(ROW_750),fill,$(ROW_750)/6_2_eco.odb,6_3_fill,$$(ROW_750_SETTINGS)))
 $(eval $(call r13_stage,sketch_row,$(ROW_750),final,$(ROW_750)/6_3_fill.odb,6_final,$$(ROW_750_SETTINGS)))
 
+# Results of the partition's first placement, with its cell counts
+.PHONY: place-sketch_row-750
+place-sketch_row-750: $(ROW_750)/pre/4_place.odb
+	@grep -h "^place:\|^worst slack\|^tns\|utilization\|GRT-9041" $(ROW_750)/pre/logs/place.log
+	@$(PYTHON) scripts/cell_counts.py $(ROW_750)/pre/4_place.def
+
 $(ROW_750)/6_final.gds: $(ROW_750)/6_final.odb $(FLOW)/sketch_row/gds.py
 	@echo "gds: sketch_row release 1.3, log in $(ROW_750)/logs/gds.log"
 	@klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(sketch_row_MACRO_LEFS)" \

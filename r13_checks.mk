@@ -1,4 +1,4 @@
-# Own checks of release 1.3
+# Checks of release 1.3
 
 # Constraints of both levels at the speed grade, for the release checks that release.mk sets up for 1.3
 ROW_SDC_750 := ROW_SDC_func=$(CONSTRAINTS)/sketch_row_750_func.sdc ROW_SDC_shift=$(CONSTRAINTS)/sketch_row_750_shift.sdc \
@@ -18,6 +18,25 @@ check-floorplan-occupancy_sampler-750: $(TOP_750)/pre/4_place.odb $(ROW_750)/vie
 	    --partition-lef $(ROW_750)/views/sketch_row.lef
 
 R13_FLOORPLAN_CHECKS := check-floorplan-sketch_row-750 check-floorplan-occupancy_sampler-750
+
+# Check that the top's check fails on a copy of its first placement with the same faults
+.PHONY: test-check-top-floorplan-750
+test-check-top-floorplan-750: $(TOP_750)/pre/4_place.odb $(ROW_750)/views/sketch_row.lef
+	@mkdir -p $(BUILD)/checks_750
+	perl -pe $(TOP_FLOORPLAN_FAULTS) $(TOP_750)/pre/4_place.def > $(BUILD)/checks_750/top_floorplan_bad.def
+	$(PYTHON) scripts/check_top_floorplan.py --def $(BUILD)/checks_750/top_floorplan_bad.def \
+	    --partition-lef $(ROW_750)/views/sketch_row.lef --expect-fail
+
+# Early sign-off of the constraints and taps on each level's first placement. The top's reads the partition's
+# timing views at every corner.
+.PHONY: early-sketch_row-750 early-occupancy_sampler-750
+early-sketch_row-750: $(ROW_750)/pre/4_place.odb
+	signoff run signoff/sketch_row_750.toml --early $(ROW_750)/pre/4_place.def -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/signoff/sketch_row_750.early
+
+early-occupancy_sampler-750: $(TOP_750)/pre/4_place.odb $(ROW_750_VIEW_FILES) $(ROW_750)/views/sketch_row.lef
+	signoff run signoff/occupancy_sampler_750.toml --early $(TOP_750)/pre/4_place.def -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/signoff/occupancy_sampler_750.early
 
 # Check that flat timing fails every copy whose broadcast arrives before the least delay that the partition counts
 # on: the 1.3 partition's configuration with the broadcast's least share raised from 3% to 20% of the period

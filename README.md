@@ -246,24 +246,39 @@ The test command, which CI runs, is
 
     make -j 4 ci
 
-It runs the sign-off command's function checks (design description, bench, coverage and mutants) of both levels
-of release 1.3 on its patched RTL, the four-state check of that RTL, the chained-ring runs of releases 1.1 and
-1.2 (every reset case on the chain of 3, and instance 1 on the chain of 16) with the reset cases of the first
-instance, instance 1 and the last that must fail on the spare base's ring node, the REVISION patch of both spare base
-levels and the ring patch of both release 1.1 levels from their syntheses, the reference model's tests, the
-partition from RTL through placement with its floorplan and scan check, the equivalence proof of the placed
-partition against its RTL, the top placed against the routed partition's views with its floorplan check (also run
-on a bad floorplan, which it must fail), the sensor's views against its data sheet, the early constraint checks of
-both levels on their placements, and the flat budget verdict on a case that it must fail. The top's function check
-of release 1.3 ends SIGNOFF PARTIAL with its bench, coverage and mutant rows in `signoff/pending` (see What is
-open). The function and four-state checks of releases 1.0 to 1.2 and of the spare base are left out, since they
-ran at their sign-off on RTL that `rtl/` and the patches now hold. The function checks run beside the layout flow
-on every core of the machine (`SIGNOFF_CORES`, `nproc` by default), while the layout flow keeps four threads so
-that its results repeat. On a clean clone of commit `f803b63`, with the final table patch, `.ci/run` passed in
-7 minutes (391 s) on the machine's 15 cores with nothing else running, and on `021366d` in 427 s. The CI of release 1.2 took 16 minutes.
+It checks release 1.3, the delivered 750 ps grade, in every step that has a release to choose, and keeps the
+steps of releases 1.1 and 1.2 that no other target of CI repeats:
 
-Each of the project's own checks was seen to fail on a bad input once, as run record r09 shows, and its `test-*`
-target repeats that run.
+| Release | Steps of CI |
+|---|---|
+| 1.3, patched RTL | the sign-off command's function checks (design description, bench, coverage and mutants) of both levels, and the four-state check |
+| 1.3, layout at 750 ps | the partition from the patched RTL through its first placement (`build/sketch_row_750/pre`) with its floorplan and scan check, the equivalence proof of that placement against the patched RTL, the partition on to its routed views and the top through its first placement against them with its floorplan check (also run on a bad placement, which it must fail), and the early sign-off of both levels on their first placements with `signoff/sketch_row_750.toml` and `signoff/occupancy_sampler_750.toml`, into `build/signoff/LEVEL_750.early`, and the answer reset check on both levels' syntheses |
+| 1.3, own bench runs | `sustained_slot` with seeds 1 to 8 at 750 and 800 ps (`check-sustained-slot`), outside the sign-off's list of twelve runs |
+| 1.1 and 1.2 | the chained-ring runs (every reset case on the chain of 3, and instance 1 on the chain of 16) with the reset cases of the first instance, instance 1 and the last that must fail on the spare base's ring node, and the ring patch of both release 1.1 levels and the REVISION patch of both spare base levels from their syntheses |
+| 1.0 | the synthesis of both levels, which those patches start from, and the partition's layout through its views, whose pin directions the top's patches read |
+| every release | the reference model's tests, the sensor's views against its data sheet, and three checks on committed bad cases, which they must fail: the flat budget verdict on a case from release 1.0's flat timing, the answer reset check and the hand-off reference check |
+
+Both function checks of release 1.3 end SIGNOFF PARTIAL, since they leave the layout checks out, with every
+function check passing. The function and four-state checks of releases 1.0 to 1.2 and of the spare
+base are left out, since they ran at their sign-off on RTL that `rtl/` and the patches now hold. Release 1.0's
+placement, floorplan, equivalence and early checks are left out as well, and `make signoff-1.2` still runs its
+floorplan checks.
+
+The function checks run beside the layout flow on every core of the machine (`SIGNOFF_CORES`, `nproc` by
+default), while the layout flow keeps four threads so that its results repeat. CI's jobs run in four groups, each
+in a make of its own: release 1.3's layout with the checks that read it, the top's function check, the syntheses
+and patches of releases 1.0 to 1.2, and the simulations with the partition's function check. Make starts a ready
+job only when its walk of the goals comes round to it, so when all of them were goals of one make, each layout
+stage waited minutes behind the simulations. The two groups with layout stages are the longest paths, and each
+runs two jobs of its own, so up to six jobs run at once. On a clean clone of `c8da23f` with these steps, `.ci/run`
+passed in 9 minutes (516 s) on the machine's 15 cores, with little else running. The top's function check took
+345 s and the partition's 280 s. Release 1.3's partition took 360 s from RTL to its views, with its early sign-off
+(250 s) beside it, and the top's placement and early sign-off took 155 s after that. The CI of release 1.0's layout
+steps took 391 s on commit `f803b63`, and 583 s on `cc8bdfe` right after the 516 s run. The CI of release 1.2 took 16
+minutes.
+
+Each of the project's own checks was seen to fail on a bad input once, as run records r09 and r36 show, and its
+`test-*` target repeats that run.
 
 ### Sign-off
 
@@ -351,8 +366,12 @@ eco-budgets-trial` runs the top's budget repair on a copy of the routed top (`BU
 verdict failing on a committed case.
 For release 1.3, `make r13-tree` writes the patched copy, `make layout-LEVEL-750` builds a level,
 `make 750-CHECK` runs one of the release's own checks on its layouts, `make check-spares-LEVEL-750` and
-`make check-floorplan-LEVEL-750` run its reach and floorplan checks, `make path-classes-750` reports the paths by
-class on both levels' global routes, and `make image-routed-occupancy_sampler-750` draws the routed top.
+`make check-floorplan-LEVEL-750` run its reach and floorplan checks, `make place-sketch_row-750` gives the
+partition's first placement with its cell counts, `make equiv-sketch_row-750` proves that placement equal to the
+patched RTL, `make early-LEVEL-750` runs the early sign-off of a level's first placement, `make
+test-check-top-floorplan-750` shows the top's floorplan check failing on a bad copy of its first placement, `make
+path-classes-750` reports the paths by class on both levels' global routes, and `make
+image-routed-occupancy_sampler-750` draws the routed top.
 `make trial-750` synthesises release 1.2's RTL for a 750 ps core clock and takes both levels through global route
 on the released floorplans and stage scripts, into `build/trial750/` (run record r21). `make trial-PS
 TRIAL_PERIOD_PS=PS` tries another period.
