@@ -49,42 +49,51 @@ endef
 # The proof takes two steps, the RTL against the synthesized netlist and that netlist against the placed one, which
 # together prove the placed netlist equal to the RTL. Compared directly, the two find no relation between their
 # registers within the budget once the scan flops are in, while each step takes seconds.
+# equiv_rules NAME LEVEL FOLDER PLACED SOURCES: equiv-NAME proves PLACED, a placement of LEVEL synthesized into
+# FOLDER/synth, equal to the RTL in SOURCES, working in FOLDER/equiv
 define equiv_rules
-$(BUILD)/$(1)/equiv/ref.sha: FORCE
-	@$$(STAMP) $$@ $$($(1)_SOURCES) $$($(1)_MACRO_LIBS) \
-	    --word "$$(LIB_FILES) $$(SYNTH_VERSION) $$($(1)_BLACKBOXES) $$($(1)_SCAN_OUTPUTS)"
+$(3)/equiv/ref.sha: FORCE
+	@$$(STAMP) $$@ $(5) $$($(2)_MACRO_LIBS) \
+	    --word "$$(LIB_FILES) $$(SYNTH_VERSION) $$($(2)_BLACKBOXES) $$($(2)_SCAN_OUTPUTS)"
 
-$(BUILD)/$(1)/equiv/inputs/ref.v: $(BUILD)/$(1)/equiv/ref.sha
+$(3)/equiv/inputs/ref.v: $(3)/equiv/ref.sha
 	@mkdir -p $$(@D)
 	@echo "equivalence: reference $$@"
-	@gatesyn ref --top $(1) $$(addprefix --lib ,$$(LIB_FILES) $$($(1)_MACRO_LIBS)) \
-	    $$(addprefix --blackbox ,$$($(1)_BLACKBOXES)) $$(addprefix --remove-port ,$$($(1)_SCAN_OUTPUTS)) \
-	    --threads $$(EQUIV_THREADS) --findings $(BUILD)/$(1)/equiv/ref.findings -o $$@ $$($(1)_SOURCES) \
-	    > $(BUILD)/$(1)/equiv/ref.log 2>&1 || { tail -20 $(BUILD)/$(1)/equiv/ref.log; exit 1; }
-	@grep -v "^\(file\|module\|wire\|memory\|box\) " $(BUILD)/$(1)/equiv/ref.findings | sed "s/^/reference: /" || true
+	@gatesyn ref --top $(2) $$(addprefix --lib ,$$(LIB_FILES) $$($(2)_MACRO_LIBS)) \
+	    $$(addprefix --blackbox ,$$($(2)_BLACKBOXES)) $$(addprefix --remove-port ,$$($(2)_SCAN_OUTPUTS)) \
+	    --threads $$(EQUIV_THREADS) --findings $(3)/equiv/ref.findings -o $$@ $(5) \
+	    > $(3)/equiv/ref.log 2>&1 || { tail -20 $(3)/equiv/ref.log; exit 1; }
+	@grep -v "^\(file\|module\|wire\|memory\|box\) " $(3)/equiv/ref.findings | sed "s/^/reference: /" || true
 
-$(BUILD)/$(1)/equiv/inputs/synth.v: $(BUILD)/$(1)/synth/$(1).v $$(EQUIV_TOOLS)/netlist.tcl
-	$$(call equiv_netlist,$(1),$$<,$$@,)
+$(3)/equiv/inputs/synth.v: $(3)/synth/$(2).v $$(EQUIV_TOOLS)/netlist.tcl
+	$$(call equiv_netlist,$(2),$$<,$$@,)
 
-$(BUILD)/$(1)/equiv/inputs/layout.v: $(BUILD)/$(1)/4_place.odb $$(EQUIV_TOOLS)/netlist.tcl
-	$$(call equiv_netlist,$(1),$$<,$$@,)
+$(3)/equiv/inputs/layout.v: $(4) $$(EQUIV_TOOLS)/netlist.tcl
+	$$(call equiv_netlist,$(2),$$<,$$@,)
 
 .PHONY: equiv-$(1) equiv-$(1)-bad
-equiv-$(1): $(BUILD)/$(1)/equiv/inputs/ref.v $(BUILD)/$(1)/equiv/inputs/synth.v $(BUILD)/$(1)/equiv/inputs/layout.v
-	$$(call equiv_job,$(1),$(BUILD)/$(1)/equiv,rtl)
-	$$(call equiv_job,$(1),$(BUILD)/$(1)/equiv,layout)
-	@$$(EQUIV_TOOLS)/prove.sh $(BUILD)/$(1)/equiv rtl layout
+equiv-$(1): $(3)/equiv/inputs/ref.v $(3)/equiv/inputs/synth.v $(3)/equiv/inputs/layout.v
+	$$(call equiv_job,$(2),$(3)/equiv,rtl)
+	$$(call equiv_job,$(2),$(3)/equiv,layout)
+	@$$(EQUIV_TOOLS)/prove.sh $(3)/equiv rtl layout
 
 # Plant an inverter ahead of an output in a copy of the placed netlist, and expect exit 1
-equiv-$(1)-bad: $(BUILD)/$(1)/equiv/inputs/synth.v $(BUILD)/$(1)/4_place.odb
-	@rm -rf $(BUILD)/$(1)/equiv_bad
-	@mkdir -p $(BUILD)/$(1)/equiv_bad/inputs
-	@cp $(BUILD)/$(1)/equiv/inputs/synth.v $(BUILD)/$(1)/equiv_bad/inputs/
-	$$(call equiv_netlist,$(1),$(BUILD)/$(1)/4_place.odb,$(BUILD)/$(1)/equiv_bad/inputs/layout.v,$$($(1)_FAULT_PORT))
-	$$(call equiv_job,$(1),$(BUILD)/$(1)/equiv_bad,layout)
-	@status=0; $$(EQUIV_TOOLS)/prove.sh $(BUILD)/$(1)/equiv_bad layout || status=$$$$?; \
+equiv-$(1)-bad: $(3)/equiv/inputs/synth.v $(4)
+	@rm -rf $(3)/equiv_bad
+	@mkdir -p $(3)/equiv_bad/inputs
+	@cp $(3)/equiv/inputs/synth.v $(3)/equiv_bad/inputs/
+	$$(call equiv_netlist,$(2),$(4),$(3)/equiv_bad/inputs/layout.v,$$($(2)_FAULT_PORT))
+	$$(call equiv_job,$(2),$(3)/equiv_bad,layout)
+	@status=0; $$(EQUIV_TOOLS)/prove.sh $(3)/equiv_bad layout || status=$$$$?; \
 	if [ $$$$status -eq 1 ]; then echo "equivalence: the planted fault was found, as expected"; \
 	else echo "equivalence: the planted fault gave exit $$$$status, where 1 was expected"; exit 1; fi
 endef
 
-$(eval $(call equiv_rules,sketch_row))
+# Release 1.0's placed partition against the locked RTL
+$(eval $(call equiv_rules,sketch_row,sketch_row,$(BUILD)/sketch_row,$(BUILD)/sketch_row/4_place.odb,\
+    $(sketch_row_SOURCES)))
+
+# Release 1.3's first placement of the partition against the patched RTL
+$(eval $(call equiv_rules,sketch_row-750,sketch_row,$(ROW_750),$(ROW_750)/pre/4_place.odb,\
+    $(call tree_sources,$(R13),sketch_row)))
+$(ROW_750)/equiv/ref.sha: $(R13)/tree/patched
