@@ -124,7 +124,7 @@ check-release-1.2: $(ROW_SPARE)/6_final.odb $(TOP_SPARE)/6_final.odb $(ROW_METAL
 # sha256sum wrote it in that run's build folder)
 .PHONY: check-release-1.3
 check-release-1.3: $(ROW_750)/6_final.odb $(TOP_750)/6_final.odb
-	$(PYTHON) scripts/check_release_defs.py --digests runs/r34_defs.sha256 --build $(BUILD)
+	$(PYTHON) scripts/check_release_defs.py --digests runs/r37_defs.sha256 --build $(BUILD)
 
 # Release 1.2: releases 1.0 and 1.1 rebuilt, the spare base and release 1.2 built, the whole sign-off of both levels
 # of the spare base and then of release 1.2, the spare base's own checks, and release 1.2's own checks with the
@@ -146,7 +146,7 @@ SIGNOFF_STEPS_1_2 := layouts eco-layouts spare-layouts metal-layouts signoff-ske
 .PHONY: r13-layouts
 r13-layouts: metal-layouts layouts-750
 
-OWN_RELEASE_CHECKS_1_3 := check-release-1.0 check-release-1.1 check-release-1.2 check-views-sensor test-check-spares \
+OWN_RELEASE_CHECKS_1_3 := check-release-1.0 check-release-1.1 check-release-1.2 check-release-1.3 check-views-sensor test-check-spares \
     check-bench-modes-1.3
 SIGNOFF_STEPS := layouts eco-layouts spare-layouts metal-layouts r13-layouts signoff-sketch_row_750 \
     signoff-occupancy_sampler_750 $(OWN_CHECKS_750) $(OWN_RELEASE_CHECKS_1_3)

@@ -69,8 +69,13 @@ review G1), and resets the minimum tree's held id, which changes nothing at
 the ports. Its candidate unit sends a freed slot's final reports only after
 the probes already taken, and launches no probe while they wait (design
 review G8), so a final table can follow reports of other slots that it went
-ahead of in release 1.2, and a few more updates go unprobed. The reports of
-one slot keep their order. ``make handoff`` writes release 1.3, with the partition's budgets
+ahead of in release 1.2. Probes launch only while fewer than five are in
+flight, into a candidate queue of five places, so the event latency stays at
+12 cycles without contention under any load, and fewer updates are probed
+(5% fewer in the workload run than without the limit, run record r36). The reports of one slot keep their order. A
+ring access whose answer is registered at the edge where ``core_rst_n``
+asserts now comes back refused with code 1 as a whole, never with mixed data
+(design review G12). ``make handoff`` writes release 1.3, with the partition's budgets
 under ``sketch_row/budgets/`` for flat timing, and ``make handoff-1.2``
 writes release 1.2.
 
@@ -102,7 +107,9 @@ commit. The top's folder ``occupancy_sampler/`` holds the following files.
      - extracted parasitics of the top
    * - ``occupancy_sampler_func.sdc``, ``_shift.sdc``
      - constraints of the two modes, written as plain SDC from the final
-       layout
+       layout, with each port budget counted from the register that the
+       sign-off chose on the slow corner's extracted parasitics (release
+       1.3)
 
 The folder ``sketch_row/`` holds the same set for the partition, which you
 need only to time the block flat. The folder ``pvt_sensor/`` holds the

@@ -9,7 +9,7 @@ Release 1.3 is a 750 ps speed grade of release 1.2, for chips that run the
 traffic manager at 1.333 GHz. It keeps release 1.2's function, outlines,
 pins, pin order and layers, so it drops into the same place on the chip, and
 both levels are laid out anew from RTL on all layers at the new period. Its
-RTL is release 1.2's patched tree with five more patches:
+RTL is release 1.2's patched tree with these patches:
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ RTL is release 1.2's patched tree with five more patches:
      - the minimum tree's held id resets with the core reset, so that a
        four-state unknown start no longer loses probes (run record r24)
    * - ``eco/r13/30_revision_bench.patch``
-     - both benches expect 0x1300, the only change to the locked benches
+     - both benches expect 0x1300
    * - ``eco/r13/40_refresh_final.patch``
      - no candidate table refresh starts in the cycle that a slot's final
        request arrives (design review G1, run record r28)
@@ -31,6 +31,23 @@ RTL is release 1.2's patched tree with five more patches:
        table, and no probe launches while a table waits, so that a final
        table no longer makes the minimum tree refuse an uncontended probe
        (design review G8, run record r32)
+   * - ``eco/r13/60_flight_limit.patch``
+     - probes launch only while fewer than five are in flight, and the
+       candidate queue has five places, so the tree takes every probe
+       however long the unit holds its pops; an assertion in the tree stops
+       a run in which the queue refuses one (design review G8, run record
+       r36)
+   * - ``eco/r13/70_ring_answer.patch``
+     - the ring target registers its answer without the reset and refuses
+       it as a whole from one flop that samples the core reset, at both
+       levels (design review G12, run record r36)
+   * - ``eco/r13/80_sustained_slot_bench.patch``
+     - the top bench's ``sustained_slot`` test, one full slot under an
+       enqueue every cycle, which ``check-sustained-slot`` runs
+   * - ``eco/r13/90_ring_reset_check.patch``
+     - the top bench lets the word on ``ring_out`` when a ring reset asserts
+       leave at the first falling edge, as the interface allows (design
+       review G2)
 
 The constraints are ``flow/constraints/sketch_row_750*.sdc`` and
 ``occupancy_sampler_750*.sdc``. The core period is 750 ps, and the south

@@ -22,19 +22,19 @@ occupancy_sampler_750,bench_latency_cycles,12
 occupancy_sampler_750,bench_lost_events,0
 occupancy_sampler_750,bench_near_far_latency_difference,0
 occupancy_sampler_750,bench_walk_cycles_per_descriptor,1.807
-occupancy_sampler_750,cell_area_um2,8547.13
+occupancy_sampler_750,cell_area_um2,8607.58
 occupancy_sampler_750,core_area_um2,24494.5
 occupancy_sampler_750,die_area_um2,103094
-occupancy_sampler_750,excepted_endpoints,2488
+occupancy_sampler_750,excepted_endpoints,2458
 occupancy_sampler_750,exceptions,9
-occupancy_sampler_750,hold_slack_ns,0.008709
+occupancy_sampler_750,hold_slack_ns,0.009814
 occupancy_sampler_750,max_delays_ns,19.75
 occupancy_sampler_750,period_ns,0.75
-occupancy_sampler_750,power_mw,410.199
-occupancy_sampler_750,setup_slack_ns,0.017768
-occupancy_sampler_750,synth_cells,43073
-occupancy_sampler_750,timed_endpoints,50116
-occupancy_sampler_750,wire_length_um,504048
+occupancy_sampler_750,power_mw,409.132
+occupancy_sampler_750,setup_slack_ns,0.017181
+occupancy_sampler_750,synth_cells,43210
+occupancy_sampler_750,timed_endpoints,50482
+occupancy_sampler_750,wire_length_um,512307
 occupancy_sampler_eco,bench_events_per_cycle,2
 occupancy_sampler_eco,bench_latency_cycles,12
 occupancy_sampler_eco,bench_lost_events,0
@@ -104,19 +104,19 @@ sketch_row,synth_cells,45179
 sketch_row,timed_endpoints,37333
 sketch_row,wire_length_um,342803
 sketch_row_750,bench_cycles,3008
-sketch_row_750,cell_area_um2,8161.4
+sketch_row_750,cell_area_um2,8151.61
 sketch_row_750,core_area_um2,17500.8
 sketch_row_750,die_area_um2,18207
-sketch_row_750,excepted_endpoints,3196
+sketch_row_750,excepted_endpoints,3160
 sketch_row_750,exceptions,8
-sketch_row_750,hold_slack_ns,0.013552
+sketch_row_750,hold_slack_ns,0.013607
 sketch_row_750,max_delays_ns,19.75
 sketch_row_750,period_ns,0.75
-sketch_row_750,power_mw,92.1988
-sketch_row_750,setup_slack_ns,0.028703
-sketch_row_750,synth_cells,45986
-sketch_row_750,timed_endpoints,37386
-sketch_row_750,wire_length_um,346152
+sketch_row_750,power_mw,91.8201
+sketch_row_750,setup_slack_ns,0.022389
+sketch_row_750,synth_cells,45777
+sketch_row_750,timed_endpoints,37398
+sketch_row_750,wire_length_um,341708
 sketch_row_eco,bench_cycles,3007
 sketch_row_eco,cell_area_um2,8091.07
 sketch_row_eco,core_area_um2,17500.8

@@ -270,12 +270,13 @@ in a make of its own: release 1.3's layout with the checks that read it, the top
 and patches of releases 1.0 to 1.2, and the simulations with the partition's function check. Make starts a ready
 job only when its walk of the goals comes round to it, so when all of them were goals of one make, each layout
 stage waited minutes behind the simulations. The two groups with layout stages are the longest paths, and each
-runs two jobs of its own, so up to six jobs run at once. On a clean clone of `c8da23f` with these steps, `.ci/run`
-passed in 9 minutes (516 s) on the machine's 15 cores, with little else running. The top's function check took
-345 s and the partition's 280 s. Release 1.3's partition took 360 s from RTL to its views, with its early sign-off
-(250 s) beside it, and the top's placement and early sign-off took 155 s after that. The CI of release 1.0's layout
-steps took 391 s on commit `f803b63`, and 583 s on `cc8bdfe` right after the 516 s run. The CI of release 1.2 took 16
-minutes.
+runs two jobs of its own, so up to six jobs run at once. On a clean clone of commit `2c1f349`, `.ci/run` passed
+in 22 minutes on the machine's 15 cores while the release run r37 ran the partition's whole sign-off beside it on
+every core. With little else running, the same steps without the answer reset checks, `sustained_slot` and the
+bad cases of the new checks passed in 9 minutes (516 s) on a clean clone of `c8da23f`, where the top's function
+check took 345 s and the partition's 280 s, release 1.3's partition 360 s from RTL to its views with its early
+sign-off (250 s) beside it, and the top's placement and early sign-off 155 s after that. The CI of release 1.2
+took 16 minutes.
 
 Each of the project's own checks was seen to fail on a bad input once, as run records r09 and r36 show, and its
 `test-*` target repeats that run.
