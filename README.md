@@ -15,6 +15,16 @@ The picture is the routed top of release 1.3 (release run r34): the four partiti
 blocks in R0, MY, MX and R180, the sensor at the centre, the candidate SRAMs north of it, and the spine's
 logic, spare islands and power grid between them. Release 1.2's routed top is `doc/images/top_route.png`.
 
+**Release 1.3 (commit `0839967`, release run r37): SIGNOFF PASS at both levels.** `make signoff` from a clean
+clone of `0839967` passed every step: partition +22.4 ps setup at SS and +13.6 ps hold at FF, top +17.2 and
++9.8 ps, top mutants 27 of 30 and 16 of 20, coverage 99.9% and 99.2%, IR drop VDD 1.21%, VSS 1.27%. It adds a
+candidate queue place for every probe in flight (`eco/r13/60_flight_limit.patch`, LATENCY_MAX 12 in
+`sustained_slot` and `workload`, run record r36), the ring target's answer through one reset flop
+(`eco/r13/70_ring_answer.patch`), the `sustained_slot` test and the ring reset check of the interface's rule, and
+hand-off constraints whose reference pins equal the sign-off run's. `eco/proposed/60_flight_limit.patch` (run
+record r35, commit `2454e39`) is superseded and applied by no target. The sections below still give r34's figures
+where not yet updated; r37's figures are in `build/signoff/*/report.json` of that run and `runs/signoff.csv`.
+
 **Release 1.3 (commit `9a1782b`, release run r34): a 750 ps grade of release 1.2.** It keeps release 1.2's
 function, outlines, pins, pin order and layers, with REVISION 0x1300, and both levels are laid out anew from RTL
 on all layers at 750 ps, with spare islands planned on each level's first placement (22 in the partition, 37
