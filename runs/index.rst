@@ -412,3 +412,15 @@ SRAM views are estimates.
      - not a layout run
      - not a layout run
      - not a layout run
+   * - r37
+     - both
+     - release run of release 1.3 with the flight limit and the ring answer fix: ``make signoff`` from a clean
+       clone of ``0839967``, every step passes, both levels SIGNOFF PASS, top mutants 27 of 30 and 16 of 20,
+       coverage 99.9% and 99.2%, LATENCY_MAX 12; both final DEFs new
+     - +22.4 (partition), +17.2 (top), sign-off at SS
+     - 0, 0
+     - +13.6, +9.8 (FF)
+     - no overflow
+     - clean (sign-off drc)
+     - 45,777 (22.1% SLVT), 43,210 (11.8% SLVT)
+     - 124.4 x 146.3 um, 335.2 x 307.5 um
