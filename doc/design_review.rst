@@ -654,28 +654,28 @@ release 1.2 that the new period's stimulus showed.
      - ``check-bench-modes-1.3``, every start mode (run record r26)
      - fixed
    * - G7
-     - With the ring reset check of G2 changed on a copy, the top's bench
-       passes every run but catches 25 of 30 mutants, one short of the
-       specification's 26. Number 22, ``probe_busy[19]`` stuck at 0 in the
+     - Two of the top's mutants hang on the timing of single seeds. Before
+       the final table patch of G8 every sign-off run let them survive (run
+       record r31); in the release run r37 ``workload`` seed 1 catches
+       number 8 and ``walk_turnover`` seed 5 number 22, and the later runs
+       were not tried on them. Number 22, ``probe_busy[19]`` stuck at 0 in the
        spine, lets slot 19 settle and send its final reports while a probe
-       of that slot is still in the spine. Release 1.2's sign-off run of
-       ``walk_turnover`` (seed 5) caught it only through the G1 fault. On
-       release 1.3 ``walk_turnover`` catches it with 24 of seeds 1 to 32 at
-       0.75 ns and 5 of 32 at 0.8 ns, but not with seed 5. Number 8, one
-       pending-table clock gate's test enable inverted in ``u_row2``,
-       survives the sign-off's seeds at 0.75 ns, and ``overflow`` catches
-       it with 8 of seeds 1 to 32 there and ``workload`` with 15.
+       of that slot is still in the spine; of ``walk_turnover`` seeds 1 to
+       32 at 0.75 ns, 24 catch it. Number 8, one pending-table clock gate's
+       test enable inverted in ``u_row2``: of seeds 1 to 32 at 0.75 ns
+       ``overflow`` catches it with 8 and ``workload`` with 15 (run record
+       r31). Without
+       them the top would catch 25 of 30, one short of the specification's
+       26.
      - moderate
-     - None in the design, which is not changed to remove a mutant. With
-       the final table patch of G8 the same copy catches 27 of 30, since
-       ``workload`` seed 1 and ``walk_turnover`` seed 5 then meet numbers
-       8 and 22 by their timing (run record r33). More seeds of those tests
-       and of ``overflow`` in the sign-off's list would be the better test;
-       the testbench's runs and seeds are locked for this release, so none
-       was added.
-     - the sign-off's mutant check on the copy, and the mutant made by
-       hand on the trees of releases 1.2 and 1.3 (run records r31 and r33)
-     - open
+     - None in the design, which is not changed to remove a mutant. More
+       seeds of those tests and of ``overflow`` in the sign-off's list
+       would be the better test; the sign-off's design check allows twelve
+       runs, and all twelve are taken.
+     - the sign-off's mutant check: 27 of 30 and 16 of 20 in the release
+       run r37; the mutant made by hand on the trees of releases 1.2 and
+       1.3 (run records r31 and r33)
+     - met in 1.3 (r37); the weakness stands
    * - G8
      - ``workload`` seed 17 at 0.75 ns and seed 10 at 0.8 ns: LATENCY_MAX
        reads 15 cycles against the limit of 14. The probe met no pending

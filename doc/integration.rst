@@ -26,7 +26,7 @@ order and outline with release 1.2's final DEFs at both levels
 (``[frozen]`` in ``signoff/LEVEL_750.toml``), and both compare equal. Every
 cell and wire inside is new. The rest of this document describes release 1.0
 and holds for release 1.3 except for the points below, whose figures come
-from the release run r34.
+from the release run r37.
 
 .. list-table:: What differs from release 1.2
    :header-rows: 1
@@ -48,13 +48,13 @@ from the release run r34.
      - 300 ps
    * - ``core_clk`` mean arrival at the registers, SS
      - 334.7 ps (release run r20)
-     - 304.1 ps (TT 230.9 ps, FF 190.9 ps)
+     - 361.1 ps (TT 272.1 ps, FF 223.0 ps)
    * - REVISION at every node
      - 0x1201
      - 0x1300 (base layers 0x13, metal revision 0)
    * - spare islands
      - 24 in the partition, 31 at the top
-     - 22 in the partition, 37 at the top, same mix
+     - 22 in the partition, 36 at the top, same mix
    * - partition budgets, func (flat timing only)
      - broadcast 53%, results 42%, ready 21%, scan outputs 71%
      - broadcast 65% with a least delay of 3%, results 52%, ready 30%,

@@ -206,18 +206,18 @@ Release 1.3
 ===========
 
 Release 1.3 draws its mutants from its patched RTL under ``build/r13/tree``.
-The partition caught 30 of 30 and 17 of 20 in control in its sign-off (runs
-r30 and r34). The top's sign-off
-runs no mutants, since one run of the locked bench fails (design review G2).
-On a copy whose bench lets the word leaving ``ring_out`` at a ring reset pass,
-the top caught 25 of 30 and 16 of 20 (run r31), one short of the bar over all
-modules. Its survivors are release 1.2's, numbers 13, 23 and 29 over all
-modules and 97, 99, 100 and 104 in control, with the same reasons, and the two
-below. With the final table patch (design review G8) the same copy caught 27 of
-30 and 16 of 20 (run r33): ``workload`` seed 1 then catches number 8 and
-``walk_turnover`` seed 5 number 22, by their timing alone.
+In the release run r37 the partition caught 30 of 30 and 17 of 20 in
+control, and the top 27 of 30 and 16 of 20. The survivors are release 1.2's,
+numbers 13, 23 and 29 over all modules and 97, 99, 100 and 104 in control at
+the top, and 90, 105 and 109 in the partition, with the same reasons. Two
+more of the top's mutants hang on the timing of single seeds: ``workload``
+seed 1 catches number 8 and ``walk_turnover`` seed 5 number 22, while many
+other seeds of those tests let them survive, and before the final table
+patch (design review G8) every sign-off run did, so that the top caught 25
+of 30 (run r31, on a copy whose bench let the word leaving ``ring_out`` at a
+ring reset pass).
 
-.. list-table:: Top survivors of release 1.3 beside release 1.2's
+.. list-table:: Top mutants of release 1.3 that hang on single seeds
    :header-rows: 1
    :widths: 6 24 30 40
 
@@ -229,18 +229,19 @@ below. With the final table patch (design review G8) the same copy caught 27 of
      - ``clock_gate``, 9
      - in ``u_row2``, the test enable of one pending-table fields gate
        inverted at its SE pin
-     - survives the sign-off's seeds at 750 ps; ``overflow`` catches it
-       at 800 ps (run r26). With the test enable at 1 the gate passes every
-       clock edge, so the entry's fields load at every cycle. At 750 ps
+     - caught by ``workload`` seed 1 in r37. With the test enable at 1 the
+       gate passes every clock edge, so the entry's fields load at every
+       cycle. At 750 ps on the tree before the final table patch,
        ``overflow`` catches it with 8 of seeds 1 to 32 and ``workload``
        with 15 (run r31).
    * - 22
      - ``spine``, 277
      - bit 19 of ``probe_busy`` stuck at 0
-     - survives the sign-off's runs. Slot 19 can settle and send its final
-       reports while a probe of that slot is in the spine. Release 1.2's
-       ``walk_turnover`` seed 5 caught it only through the G1 fault. On
-       release 1.3 ``walk_turnover`` catches it with 24 of seeds 1 to 32 at
-       750 ps, each with a key reported for a queue that no slot holds, but
-       not with seed 5 (run r31). More ``walk_turnover`` runs would catch
-       it; the bench's runs and seeds are locked for this release.
+     - caught by ``walk_turnover`` seed 5 in r37. Slot 19 can settle and
+       send its final reports while a probe of that slot is in the spine.
+       Release 1.2's ``walk_turnover`` seed 5 caught it only through the G1
+       fault. On the tree before the final table patch ``walk_turnover``
+       catches it with 24 of seeds 1 to 32 at 750 ps, each with a key
+       reported for a queue that no slot holds, but not with seed 5 (run
+       r31). More ``walk_turnover`` runs in the sign-off's list would be the
+       better test; its twelve runs are all taken.

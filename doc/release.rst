@@ -67,21 +67,19 @@ clock tree and scan chain like any other flop.
 Status of release 1.3
 ---------------------
 
-Release 1.3 is commit ``9a1782b``. Its release run r34 ran ``make signoff``
-from a clean clone of that commit in 1 h 13 min on 15 cores. The partition
-gives SIGNOFF PASS and is signed off. The top gives SIGNOFF OPEN and is not
-signed off, since one run of the locked testbench fails and leaves the four
-rows of ``signoff/pending`` open (section Tests of release 1.3). Every other
-step of the run passed, the own checks of release 1.3 and the rebuild checks
-of releases 1.0 to 1.2 among them. ``check-release-1.3`` compares later
-builds with r34's final DEFs (``runs/r34_defs.sha256``).
+Release 1.3 is commit ``0839967``. Its release run r37 ran ``make signoff``
+from a clean clone of that commit on 15 cores and passed every step: both
+levels give SIGNOFF PASS and are signed off, and every own check of release
+1.3 and every rebuild check of releases 1.0 to 1.2 passed.
+``check-release-1.3`` compares later builds with r37's final DEFs
+(``runs/r37_defs.sha256``).
 
-Release 1.3 was first released as commit ``d56a0c8`` (release run r30),
-without ``eco/r13/50_final_after_queue.patch``. A sweep of the top's bench
-over seeds then found the latency fault that the patch fixes (design review
-G8), and r34 built the patched top anew. The partition's RTL did not change,
-and its final DEF and sign-off figures are r30's. r30 gave the same verdicts,
-with the top at +15.4 ps setup and +10.1 ps hold.
+Release 1.3 was first released as commit ``d56a0c8`` (release run r30) and
+again as ``9a1782b`` (r34), each with the partition signed off and the top at
+SIGNOFF OPEN on one run of the bench's ring reset check (design review G2).
+``0839967`` adds the flight limit (G8), the ring answer fix (G12) and the
+bench's ring reset check of the interface's rule, and r37 laid out both
+levels anew.
 
 .. list-table::
    :header-rows: 1
@@ -95,30 +93,31 @@ with the top at +15.4 ps setup and +10.1 ps hold.
      - Limiting paths
    * - ``sketch_row_750``
      - SIGNOFF PASS
-     - +28.7, +13.6
-     - 18.2%
-     - 45,986 after synthesis, 51,817 in the layout
+     - +22.4, +13.6
+     - 22.1%
+     - 45,777 after synthesis, 51,656 in the layout
      - 124.416 x 146.340 um (18,207 um2)
      - the broadcast inputs, under their 65% share
    * - ``occupancy_sampler_750``
-     - SIGNOFF OPEN
-     - +17.8, +8.7
-     - 11.6%
-     - 43,073 after synthesis, 55,639 in the layout
+     - SIGNOFF PASS
+     - +17.2, +9.8
+     - 11.8%
+     - 43,210 after synthesis, 55,951 in the layout
      - 335.232 x 307.530 um (103,094 um2)
-     - the link response into the walker (``lnk_rsp_data[0]`` to ``read_q``)
+     - the link response into the walker (``lnk_rsp_data[0]`` to
+       ``send_head_q``)
 
 Setup and hold are the sign-off's, at SS and FF with extracted parasitics,
-5% OCV and the specification's uncertainties, and hold at SS is +24.3 ps
-in the partition and +26.4 ps at the top. The SLVT shares and the cell
-counts of the layouts come from the routed top check. The top's 26 passing
+5% OCV and the specification's uncertainties, and hold at SS is +30.3 ps
+in the partition and +27.7 ps at the top. The SLVT shares and the cell
+counts of the layouts come from the routed top check. The top's 30 passing
 checks include ``frozen`` (ports, pins, pin order and outline equal to
-release 1.2's), ``levels``, ``goals``, timing, DRC, LVS and IR drop (VDD
-1.21%, VSS 1.28%, VDDA 0.06%, against 1.5%), and the partition's IR drop is
-0.45% against 1.0%. Power on the workload at TT is 410.2 mW for the top with
-its partitions and 92.2 mW for one partition. The top's bench, coverage,
-mutant and gate-level checks are open on one bench run (section Tests of
-release 1.3).
+release 1.2's), ``levels``, ``goals``, the bench, coverage, mutants and
+gate-level simulation, timing, DRC, LVS and IR drop (VDD 1.21%, VSS 1.27%,
+VDDA 0.06%, against 1.5%), and the partition's IR drop is 0.48% against
+1.0%. Power on the workload at TT is 409.1 mW for the top with its
+partitions and 91.8 mW for one partition. Run record r37 gives every figure
+beside r34's.
 
 
 Partition budgets at 750 ps
@@ -138,27 +137,27 @@ constraints give the reason for each.
      - Release 1.2
      - Release 1.3
      - Worst use in flat timing, r29
-     - Worst use in flat timing, r34
+     - Worst use in flat timing, r37
    * - ``bcast_*`` (in)
      - 53%, least 0
      - 65%, least 3% (22.5 ps)
      - 63.4% (``u_row2``)
-     - 59.9% (``u_row0``)
+     - 59.0% (``u_row3``)
    * - ``result_*`` (out)
      - 42%
      - 52%
      - 48.5% (``u_row1``)
-     - 43.5% (``u_row3``)
+     - 41.7% (``u_row1``)
    * - ``row_ready`` (out)
      - 21%
      - 30%
      - 17.1% (``u_row3``)
-     - 12.4% (``u_row3``)
+     - 21.3% (``u_row1``)
    * - ``scan_out[1:0]`` (out)
      - 71%
      - 78%
      - 71.7% (``u_row0``)
-     - 77.8% (``u_row0``, 1.3 ps left)
+     - 69.9% (``u_row2``)
    * - every other port
      - as release 1.2
      - as release 1.2
@@ -187,7 +186,8 @@ budget counts from in the second build. The routed repair
 (``flow/occupancy_sampler/eco.tcl``) clocks each of them that has less than
 12 ps through one buffer where its own paths keep 42 ps, then repairs setup
 to that margin and hold, routes the changed nets again and fills the rows.
-No path needed a new pipeline stage, so the event latency and the counter
+In the delivered build (r37) each of them had 12 ps already, so the repair
+clocked none of them later. No path needed a new pipeline stage, so the event latency and the counter
 loop are release 1.2's.
 
 .. list-table:: Builds of release 1.3 (flow timing at SS and FF, ps)
@@ -229,12 +229,16 @@ loop are release 1.2's.
      - the final table fix (G8)
      - as build 5
      - +15.1, +8.9
+   * - 9 (r37)
+     - the flight limit (G8) and the ring answer fix (G12)
+     - +27.0, +13.8
+     - +15.6, +9.8
 
 
 Spares
 ------
 
-.. list-table::
+.. list-table:: Spare islands in the release run r37, the ring node's included
    :header-rows: 1
 
    * - Level
@@ -244,11 +248,11 @@ Spares
    * - ``sketch_row_750``
      - 22, aimed at 27 um
      - 288 with their tie cells
-     - 26.8 um
+     - 27.8 um
    * - ``occupancy_sampler_750``
-     - 37, aimed at 25 um
-     - 483 with their tie cells
-     - 27.9 um
+     - 36, aimed at 25 um
+     - 470 with their tie cells
+     - 26.2 um
 
 The islands are planned on the free sites of each level's first placement,
 the signal pins covered as well, since the scan stage puts the port buffers
@@ -263,73 +267,63 @@ Tests of release 1.3
 --------------------
 
 Both benches run every run and seed of release 1.2 at the new period, with
-only REVISION's expected value changed. Run r32 ran every test of the top's
-bench with seeds 1 to 64 at 750 and 800 ps. In ``workload`` seed 17 at 750
-ps and seed 10 at 800 ps LATENCY_MAX read 15 cycles, on release 1.2's RTL as
-well: the candidate unit held its queue for a freed slot's final table, and
-the minimum tree refused an uncontended probe (design review G8).
-``eco/r13/50_final_after_queue.patch`` fixes the final table's part. Of
-``workload`` seeds 1 to 256 at both periods 6 failed before it and 1 after
-it: seed 87 at 750 ps still reads 15 cycles, after a refresh read alone held
-the pops while probes in flight filled the queue. That part of G8 is open.
-A limit on the probes in flight, ``eco/proposed/60_flight_limit.patch``,
-removes it in simulation and is not applied (run record r35). ``walk_races`` (7 or 8 seeds), ``fast_dequeue`` (seeds 27 and
-62) and ``contention`` (seed 62 at 750 ps) fail on their stimulus or
-reference while the design follows the specification, and stand as listed
-misses of the locked bench (G9 to G11). At 750 ps the top's
-``walk_turnover`` failed on release 1.2's RTL (seeds 1, 4, 5, 7, 14, 15 and 16
-of 1 to 16), from a refresh that started in the cycle of its slot's final
-request (design review G1, run record r28). Release 1.3 fixes it, and
-``walk_turnover`` seeds 1 to 16 pass at 750 and 800 ps in Verilator and in
-the four-state simulator.
+REVISION's expected value changed, and the top bench has two more changes:
+its ring reset check follows the interface's rule, so that the word on
+``ring_out`` when a ring reset asserts may leave at the first falling edge
+(design review G2), and a new test, ``sustained_slot``, holds one congested
+queue with a full candidate table under an enqueue every cycle. The
+sign-off's list of twelve runs is release 1.2's. ``sustained_slot`` runs in
+``check-sustained-slot``, seeds 1 to 8 at 750 and 800 ps, since the
+sign-off's design check allows twelve runs at most.
 
-The top's ``resets`` run with seed 7 fails at 750 ps on the locked bench's
-check that ``ring_out_valid`` is low at every falling ``ring_clk`` edge in a
-ring reset. The bench asserts the reset 0 to 9.9 ns after a falling edge, and
-``ring_out_valid`` comes from its register alone and falls at the first
-rising edge in reset, so that the word on ``ring_out`` when the reset
-asserts leaves whole, as the interface description says (design review R5).
-A reset asserted in the second half of a cycle therefore leaves that word at
-the next falling edge. At 800 ps release 1.2's own bench build fails
-``resets`` seeds 2 to 6 and 8 to 11 of 1 to 12 in the same way, and seed 7,
-which the sign-off runs, passed there by its draw. The design keeps R5's
-behaviour, and the run stands in ``signoff/pending`` with the coverage and
-mutant checks that it stops (design review G2).
-
+In the release run r37 both benches passed all 12 runs in the sign-off and
+at gate level. The partition caught 30 of 30 mutants and 17 of 20 in
+control, with 99.0% line and 97.9% branch coverage, and the top 27 of 30
+and 16 of 20, with 99.9% and 99.2%. The top's workload run gives 2.000
+events per cycle with none lost, 1.807 walk cycles per descriptor, an event
+latency of 12 cycles and no difference between the near and far pairs.
+``check-sustained-slot`` passed 16 of 16 runs with LATENCY_MAX 12.
 ``check-bench-modes-1.3`` runs the top bench's ``one_flow`` from 16 random
 starts and ``contention`` with seeds 1 to 16 in every start mode of the
 simulator and of the Verilator build, the plain unknown start included, and
-every run passes on release 1.3 (run record r26).
+all 132 runs passed.
 
-The partition's bench passes all 12 runs in the sign-off and at gate level,
-with 30 of 30 mutants and 17 of 20 control mutants caught and 98.95% line
-and 97.86% branch coverage (release 1.2: the same). The top's workload run
-gives 2.000 events per cycle with none lost, 1.807 walk cycles per
-descriptor, an event latency of 12 cycles and no difference between the near
-and far pairs, as release 1.2. Its coverage and mutants are not measured,
-since the sign-off takes them only from a bench whose every run passes. On a
-copy of release 1.3's tree with the bench's check changed to let the leaving
-word pass, which is not part of the project, the sign-off's function checks
-passed every bench run and gave 99.9% line and 99.2% branch coverage, 16 of
-20 control mutants and 27 of 30 over all modules (run record r33). Without
-the final table patch the same copy gave 25 of 30, one short of the
-specification's 26 (run record r31, design review G7). Beside release
-1.2's three survivors, mutant 8, one clock gate's test enable inverted in
-``u_row2``, survives at 750 ps, where ``overflow`` caught it at 800 ps, and
-mutant 22, ``probe_busy[19]`` stuck at 0 in the spine, survives the
-sign-off's runs: release 1.2's ``walk_turnover`` seed 5 caught it only
-through the G1 fault, which release 1.3 fixes, and ``walk_turnover`` catches
-it with 24 of seeds 1 to 32 at 750 ps but not with seed 5. With the patch
-``workload`` seed 1 and ``walk_turnover`` seed 5 catch the two by their
-timing alone. An earlier copy with a first form of the refresh fix had given
-26 of 30 (run record r26).
+Beyond the sign-off's seeds, on the RTL of ``0839967`` (run record r36):
+LATENCY_MAX is 12 in ``workload`` seeds 1 to 128 and ``sustained_slot``
+seeds 1 to 16 at both periods, and the tree refused no probe. On the RTL
+before the flight limit, ``sustained_slot`` read 15 to 19 cycles, and
+``workload`` read 15 in 1 of seeds 1 to 256 at 750 ps (run records r32 and
+r35). ``walk_turnover`` seeds 1 to 16 pass at 750 and 800 ps, which
+release 1.2's RTL fails through the refresh fault that release 1.3 fixes
+(design review G1, run record r28). ``walk_races`` (7 or 8 of seeds 1 to 64),
+``fast_dequeue`` (seeds 27 and 62) and ``contention`` (seed 62 at 750 ps)
+fail on their stimulus or reference while the design follows the
+specification, and stand as listed misses of the bench (design review G9 to
+G11, run record r32).
+
+The ring answer fault (design review G12) is shown by no simulation, so
+``check-answer-reset`` reads both levels' synthesized netlists: among the
+flops whose outputs the ring node takes as the answer, at most one may have
+the synchronised core reset in the cone of its D input. It fails on release
+1.3 before the fix, where all 19 of them have it, and passes after it, where
+1 of 20 has it (run record r36).
+
+Mutants 8 and 22 of the top, one clock gate's test enable inverted in
+``u_row2`` and ``probe_busy[19]`` stuck at 0 in the spine, are caught in r37
+by ``workload`` seed 1 and ``walk_turnover`` seed 5, and many other seeds of
+those tests let them survive (design review G7).
 
 
 Hand-off and integration
 ------------------------
 
 ``make handoff`` writes release 1.3 with its notes (REVISION 0x1300, each
-level's islands) and the partition's budgets. The integration notes give
+level's islands) and the partition's budgets. After the release run r37 it
+wrote 35 files with a manifest of ``0839967`` from that run's build, and its
+view checks passed. Its constraints of each mode are written on the final
+layout's extracted parasitics from the sign-off run, and
+``check-handoff-references`` finds their reference pins equal to the
+sign-off run's. The integration notes give
 what differs from release 1.2 (section Release 1.3): the period, the south
 edge's delays, REVISION, the clock insertion delays, and the partition
 budgets for flat timing. ``make handoff-1.2`` writes release 1.2.
@@ -338,22 +332,26 @@ budgets for flat timing. ``make handoff-1.2`` writes release 1.2.
 Not run or not checked in release 1.3
 -------------------------------------
 
-* The top's sign-off of release 1.3 is open on one locked bench run (design
-  review G2), so ``make signoff`` ends ``signoff: FAIL`` on that step alone.
-* The top's coverage and mutants (design review G2). On a copy with the
-  G2 check changed they pass (run record r33), and mutants 8 and 22 are
-  caught only by the timing of one seed each (design review G7).
-* The testbench faults G9 to G11 of other seeds, and the G8 fault in
-  releases 1.0 to 1.2 and in commit ``d56a0c8``.
+* The testbench faults G9 to G11 of other seeds, which stand as listed
+  misses, and the G8 and G12 faults in releases 1.0 to 1.2 and in release
+  1.3's earlier commits ``d56a0c8`` and ``9a1782b``.
+* Mutants 8 and 22 of the top hang on the timing of single seeds (design
+  review G7).
+* The flight limit's bound was not proved formally; an assertion in the
+  minimum tree and the seeds above stand for it, and no test fills an
+  eight-entry final table (run record r36).
 * The earlier releases' own checks were not run again. Release 1.3 changed
   two scripts that they use, the island planner (``--unfilled``,
   ``--cover-pins``) and the flat timing report (periods read from the
-  configuration), both with the released behaviour as their default. In runs
-  r30 and r34 ``check-release-1.0``, ``-1.1`` and ``-1.2`` passed, so their final
-  DEFs are as released, and in the development build after run r29 the flat
-  report gave release 1.2's verdicts again on its flat sessions.
+  configuration), both with the released behaviour as their default. In the
+  release runs of release 1.3 ``check-release-1.0``, ``-1.1`` and ``-1.2``
+  passed, so their final DEFs are as released, and in the development build
+  after run r29 the flat report gave release 1.2's verdicts again on its flat
+  sessions.
 * ``walk_turnover`` on release 1.0's RTL (the fault's code is unchanged since
   1.0, and releases 1.1 and 1.2 fail the same seeds).
+* DRC ran on the windows that the sign-off draws, 39 of 195 in the partition
+  and 211 of 1,054 at the top (release run r37).
 
 
 Release 1.2

@@ -11,39 +11,41 @@ Release 1.3 is a 750 ps (1.333 GHz) grade of the same block in the same outline 
 
 ![Top level of release 1.3 after routing](doc/images/top_route_750.png)
 
-The picture is the routed top of release 1.3 (release run r34): the four partitions as
-blocks in R0, MY, MX and R180, the sensor at the centre, the candidate SRAMs north of it, and the spine's
-logic, spare islands and power grid between them. Release 1.2's routed top is `doc/images/top_route.png`.
+The picture is the routed top of release 1.3 from its release run r37: the four partitions as blocks in R0, MY,
+MX and R180, the sensor at the centre, the candidate SRAMs north of it, and the spine's logic, spare islands and
+power grid between them. Release 1.2's routed top is `doc/images/top_route.png`.
 
-**Release 1.3 (commit `0839967`, release run r37): SIGNOFF PASS at both levels.** `make signoff` from a clean
-clone of `0839967` passed every step: partition +22.4 ps setup at SS and +13.6 ps hold at FF, top +17.2 and
-+9.8 ps, top mutants 27 of 30 and 16 of 20, coverage 99.9% and 99.2%, IR drop VDD 1.21%, VSS 1.27%. It adds a
-candidate queue place for every probe in flight (`eco/r13/60_flight_limit.patch`, LATENCY_MAX 12 in
-`sustained_slot` and `workload`, run record r36), the ring target's answer through one reset flop
-(`eco/r13/70_ring_answer.patch`), the `sustained_slot` test and the ring reset check of the interface's rule, and
-hand-off constraints whose reference pins equal the sign-off run's. `eco/proposed/60_flight_limit.patch` (run
-record r35, commit `2454e39`) is superseded and applied by no target. The sections below still give r34's figures
-where not yet updated; r37's figures are in `build/signoff/*/report.json` of that run and `runs/signoff.csv`.
+**Release 1.3 (commit `0839967`, release run r37): a 750 ps grade of release 1.2, SIGNOFF PASS at both levels.**
+It keeps release 1.2's function, outlines, pins, pin order and layers, with REVISION 0x1300, and both levels are
+laid out anew from RTL on all layers at 750 ps, with spare islands planned on each level's first placement (22
+in the partition, 36 at the top, the ring node's included). The partition's port budgets were set again for
+750 ps, and the top has a timing repair on its routed layout (run records r27 and r29). Its RTL fixes four
+faults of release 1.2:
 
-**Release 1.3 (commit `9a1782b`, release run r34): a 750 ps grade of release 1.2.** It keeps release 1.2's
-function, outlines, pins, pin order and layers, with REVISION 0x1300, and both levels are laid out anew from RTL
-on all layers at 750 ps, with spare islands planned on each level's first placement (22 in the partition, 37
-at the top). The partition's port budgets were set again for 750 ps, and the top gained a timing repair on its
-routed layout (run records r27 and r29). Two faults of release 1.2 showed in release 1.3's runs and are fixed
-in its RTL. A candidate table refresh could start in the cycle of its slot's final request and insert a key
-into the freed slot after its end-of-table report (`eco/r13/40_refresh_final.patch`, design review G1, r28).
-The candidate unit held its queue for a freed slot's final table, so the minimum tree could refuse an
-uncontended probe, whose latency then reached 15 cycles against the limit of 14
-(`eco/r13/50_final_after_queue.patch`, G8, r32). A refresh read can still do so, in 1 of 256 `workload` seeds
-at 750 ps (What is open). The minimum tree's `slow_id`, whose missing reset made the top
-lose probes from a four-state unknown start (r24), now resets (r26). The release run r34, `make signoff` from a
-clean checkout of commit `9a1782b`, took 1 h 13 min on 15 cores. The partition gives SIGNOFF PASS (+28.7 ps
-setup at SS, +13.6 ps hold at FF) and is signed off. The top gives SIGNOFF OPEN (+17.8 and +8.7 ps) and is not
-signed off: 26 of its checks pass, and its bench, coverage, mutant and gate-level checks stand open on one run
-of the locked testbench, which fails on release 1.2's RTL as well (What is open). Every other step of the run
-passed, the own checks of release 1.3 and the rebuild checks of releases 1.0 to 1.2 among them. The first
-release of 1.3, commit `d56a0c8` (release run r30), had the same verdicts without the G8 fix, and its
-partition's final DEF is the one that r34 rebuilt. The release notes (section Release 1.3) give every figure.
+- A candidate table refresh could start in the cycle of its slot's final request and insert a key into the
+  freed slot after its end-of-table report (`eco/r13/40_refresh_final.patch`, design review G1).
+- The minimum tree could refuse an uncontended probe, so that the event latency reached 15 to 19 cycles against
+  the limit of 14, while the candidate unit held its pops for a final table, a refresh read or a victim search.
+  Taken probes now go ahead of a waiting final table (`eco/r13/50_final_after_queue.patch`), and probes launch
+  only while fewer than five are in flight, into a candidate queue of five places, so every probe in flight has
+  a place however long the pops are held (`eco/r13/60_flight_limit.patch`, G8). LATENCY_MAX reads 12 in
+  `workload` seeds 1 to 128 and in `sustained_slot` (one full slot under an enqueue every cycle) seeds 1 to 16,
+  at 750 and 800 ps (run record r36).
+- A ring access answered at the edge where `core_rst_n` asserts could come back with code 0 and mixed data. The
+  ring target now registers its answer without the reset and refuses it as a whole from one flop
+  (`eco/r13/70_ring_answer.patch`, G12), at both levels.
+- The minimum tree's `slow_id`, whose missing reset made the top lose probes from a four-state unknown start
+  (r24), now resets (r26).
+
+The top bench's ring reset check follows the interface's rule (`eco/r13/90_ring_reset_check.patch`, G2), and the
+hand-off constraints are written on the sign-off run's parasitics, so that their reference pins are the sign-off
+run's. The release run r37, `make signoff` from a clean clone of commit `0839967` on 15 cores, passed every
+step: the partition gives SIGNOFF PASS with +22.4 ps setup at SS and +13.6 ps hold at FF, and the top SIGNOFF
+PASS with +17.2 and +9.8 ps, 12 of 12 bench runs, 27 of 30 and 16 of 20 mutants, 99.9% line and 99.2% branch
+coverage, and IR drop VDD 1.21%, VSS 1.27%. Every own check of release 1.3 and the rebuild checks of releases
+1.0 to 1.2 passed. `make handoff` then wrote release 1.3 from that run's build with a manifest of `0839967`. The
+release notes (section Release 1.3) and run record r37 give every figure. Release 1.3 was released before as
+commits `d56a0c8` (r30) and `9a1782b` (r34), with the top SIGNOFF OPEN on the bench's old ring reset check.
 
 **Release 1.2 (commit `7384944`, release run r20): spare cells at both levels, and the single-instance ring
 reset fixed in metal only.** The base layers of release 1.2, the spare base, are release 1.1's logic with a REVISION register at every node
@@ -64,9 +66,9 @@ The release notes are in `doc/release.rst`.
 After release 1.2 its top testbench was corrected, with no change to the design. The `contention` failures came
 from three faults of the bench (run record r23), the lost probes from an unknown start from four-state
 pessimism of one shift in the minimum tree, which no start of zeros and ones shows (r24), and `walk_races` now
-checks every step of the head lookup window's count (r22). The latest `make signoff`, run r25 from a clean
-checkout of commit `2fb356c`, gave SIGNOFF PASS at both levels of the spare base and of release 1.2 with every
-own check passing, and rebuilt every released final DEF byte for byte. A first trial of a 750 ps grade of release
+checks every step of the head lookup window's count (r22). Run r25, `make signoff` from a clean checkout of
+commit `2fb356c`, gave SIGNOFF PASS at both levels of the spare base and of release 1.2 with the corrected bench
+and every own check passing, and rebuilt every released final DEF byte for byte. A first trial of a 750 ps grade of release
 1.2 through global route (r21) met setup at the partition (+67.1 ps) and missed it by 2.1 ps at one candidate
 unit path of the top.
 
@@ -78,25 +80,29 @@ DEFs.
 
 ## Targets and results
 
-The rows for release 1.3 come from its release run r34 (commit `9a1782b`) unless they name another run. The rows for release 1.2 come from its release run r20 (commit `7384944`), and the other rows from
-release 1.1's release run r18 (commit `9562ef0`), whose figures release 1.2 did not move unless its rows say so.
-The figures that release 1.1 did not move are those of release 1.0.
+The rows for release 1.3 come from its release run r37 (commit `0839967`) unless they name another run. The rows
+for release 1.2 come from its release run r20 (commit `7384944`), and the other rows from release 1.1's release
+run r18 (commit `9562ef0`), whose figures release 1.2 did not move unless its rows say so. The figures that
+release 1.1 did not move are those of release 1.0.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, release 1.3 | 750 ps at both levels | partition +28.7 ps setup at SS, +13.6 ps hold at FF; top +17.8 and +8.7 ps | r34 |
-| Sign-off, release 1.3 | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN, 26 checks pass, 4 open on one bench run (What is open) | r34 |
-| Top bench at 750 ps | every run passes | 11 of 12 runs pass in the sign-off and at gate level; `resets` seed 7 fails on the locked bench's ring reset check (design review G2, pending); `walk_turnover` seeds 1 to 16 pass after the refresh fix (G1); other seeds of three runs fail on the testbench (G9 to G11) | r34, r32 |
-| Mutants and coverage, release 1.3 | 26 of 30 and 14 of 20; 90% each | partition 30 and 17, 99.0% and 97.9%; top not measured, since the sign-off takes them only from a bench whose every run passes (G2) | r34 |
-| Top mutants and coverage with the G2 check changed, release 1.3 (a copy, not the sign-off) | 26 of 30 and 14 of 20; 90% each | 27 of 30 and 16 of 20, 99.9% and 99.2% with the final table patch (G8); 25 of 30 without it, where mutants 8 and 22 escape the sign-off's seeds (design review G7) | r33, r31 |
-| Partition budgets at the top, release 1.3 | every copy within its budgets | all 32 func and 36 shift groups within; closest `u_row0` core scan output 77.8% of 78% (1.3 ps left) and broadcast 59.9% of 65%, earliest broadcast 48.6 ps after the mean clock at FF against the 22.5 ps counted on | flat timing, r34 |
-| Flat timing, release 1.3 | met in both modes | +8.7 ps setup at SS, +8.9 ps hold at FF in func mode | flat timing, r34 |
-| SLVT share, release 1.3 | at most 32% per level | 18.2% (partition), 11.6% (top) | routed top check, r34 |
-| Outline, pins and pin order, release 1.3 | release 1.2's | equal to release 1.2's final DEFs at both levels (`frozen` with ports, pins, pin order and outline) | r34 |
-| Static IR drop, release 1.3 | 1.0% partition, 1.5% top, 2% VDDA | partition 0.45%; top VDD 1.21%, VSS 1.28%, VDDA 0.06% | r34 |
-| Spare reach, release 1.3 | every standard cell within 30 um of a complete island | worst 26.8 um (partition, 22 islands), 27.9 um (top, 37 islands) | spare reach check, r34 |
-| Workload at 750 ps, release 1.3 | 2 events per cycle, 0 lost, at most 2 walk cycles per descriptor, latency at most 14 cycles, near = far | 2.000, 0 lost, 1.807, 12 cycles, difference 0; after the G8 fix LATENCY_MAX is 12 in `workload` seeds 1 to 256 at 800 ps and in all but seed 87 at 750 ps, which reads 15 (G8, open in part) | bench workload, r34, r32 |
-| Unknown start, release 1.3 | no probe lost | 0 lost from the unknown start in `one_flow` and `contention`, every one of 132 runs passes | r26 |
+| Core clock, release 1.3 | 750 ps at both levels | partition +22.4 ps setup at SS, +13.6 ps hold at FF; top +17.2 and +9.8 ps | r37 |
+| Sign-off, release 1.3 | SIGNOFF PASS | SIGNOFF PASS at both levels (partition 29 checks, top 30), every own check passes | r37 |
+| Top bench at 750 ps | every run passes | 12 of 12 runs pass in the sign-off and at gate level; `sustained_slot` 16 of 16 (seeds 1 to 8 at 750 and 800 ps); other seeds of three runs fail on the testbench (G9 to G11) | r37, r32 |
+| Mutants and coverage, release 1.3 | 26 of 30 and 14 of 20; 90% each | partition 30 and 17, 99.0% and 97.9%; top 27 and 16, 99.9% and 99.2%; top mutants 8 and 22 hang on single seeds (design review G7) | r37 |
+| Partition budgets at the top, release 1.3 | every copy within its budgets | all 32 func and 36 shift groups within; closest `u_row3` broadcast 59.0% of 65% (44.7 ps left) and ring outputs 47.7% of 50%, core scan outputs at most 69.9% of 78%, earliest broadcast 49.5 ps after the mean clock at FF against the 22.5 ps counted on | flat timing, r37 |
+| Flat timing, release 1.3 | met in both modes | +10.7 ps setup at SS, +9.8 ps hold at FF in func mode | flat timing, r37 |
+| SLVT share, release 1.3 | at most 32% per level | 22.1% (partition), 11.8% (top) | routed top check, r37 |
+| Cells after synthesis, release 1.3 | the specification's plan of 44,000 (partition) and 32,000 (top); the sign-off's size check allows 66,000 and 48,000 | 45,547 and 43,162, buffers and ties aside (the top 35% over its plan, within the check); 51,656 and 55,951 in the layouts | r37 |
+| Outline, pins and pin order, release 1.3 | release 1.2's | equal to release 1.2's final DEFs at both levels (`frozen` with ports, pins, pin order and outline) | r37 |
+| Static IR drop, release 1.3 | 1.0% partition, 1.5% top, 2% VDDA | partition 0.48%; top VDD 1.21%, VSS 1.27%, VDDA 0.06% | r37 |
+| Power on the workload at TT, release 1.3 | estimate | 409.1 mW (top with four partitions), 91.8 mW per partition | r37 |
+| Spare reach, release 1.3 | every standard cell within 30 um of a complete island | worst 27.8 um (partition, 22 islands), 26.2 um (top, 36 islands) | spare reach check, r37 |
+| Workload at 750 ps, release 1.3 | 2 events per cycle, 0 lost, at most 2 walk cycles per descriptor, latency at most 14 cycles, near = far | 2.000, 0 lost, 1.807, LATENCY_MAX 12, difference 0; LATENCY_MAX 12 in `workload` seeds 1 to 128 and `sustained_slot` seeds 1 to 16 at 750 and 800 ps | bench workload, r37; r36 |
+| Ring answer at a core reset, release 1.3 | code 1 and no result | at most one answer flop with the core reset in its D cone, both levels (19 of 19 before the fix) | answer reset check, r37; r36 |
+| Hand-off constraints, release 1.3 | reference pins of the sign-off run | equal at both levels and modes | hand-off reference check, r37 |
+| Unknown start, release 1.3 | no probe lost | 0 lost from the unknown start in `one_flow` and `contention`, every one of 132 runs of every start mode passes | `check-bench-modes-1.3`, r37 |
 | Spare reach | every standard cell within 30 um (Manhattan) of a complete island | worst 26.4 um (partition, 24 islands), 26.9 um (top, 31 islands); fails with the central island removed | spare reach check, r20 |
 | Ring-domain spares beside the ring node | at least two within 20 um | two at 1.6 and 1.9 um (partition), 0.7 and 1.3 um (top) | spare reach check, r20 |
 | E1 fixed in metal only | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0 at both levels, `frozen` with `base_layers` passed; nets rerouted 19 (partition) and 52 (top) | r20 |
@@ -135,55 +141,38 @@ bench check read from the workload run.
 
 ## What is open
 
-`signoff/pending` holds four rows, all of release 1.3's top and all from one run of the locked testbench:
+`signoff/pending` is empty: both levels of release 1.3 give SIGNOFF PASS in its release run r37, and every own
+check passes. These points stay open or listed in release 1.3:
 
-- The top bench's `resets` run with seed 7 fails at 750 ps on its check that `ring_out_valid` is low at every
-  falling `ring_clk` edge of a ring reset. The bench asserts the reset 0 to 9.9 ns after a falling edge, and
-  `ring_out_valid` comes from its register alone and falls at the first rising edge in reset, so that the word
-  on `ring_out` when the reset asserts leaves whole, as the interface description says (design review R5). A
-  reset asserted in the second half of a cycle leaves that word at the next falling edge. Release 1.2's own
-  bench build fails `resets` seeds 2 to 6 and 8 to 11 of 1 to 12 in the same way at 800 ps, and seed 7 passed
-  there by its draw. The design keeps R5's behaviour (design review G2). The same run fails the gate-level
-  check, and the sign-off takes coverage and mutants only from a bench whose every run passes, so the top's
-  coverage and mutants of release 1.3 are not measured. The testbench is locked for this release.
-- On a copy of release 1.3's tree whose bench lets that leaving word pass, every bench run passes, with 99.9%
-  line and 99.2% branch coverage and 16 of 20 control mutants. Over all modules the top catches 27 of 30 mutants
-  with the final table patch below (run record r33), and 25 of 30 without it, one short of the specification's
-  26 (r31). The patch moves the probes' timing so that `workload` seed 1 catches mutant 8 (one clock gate's test
-  enable inverted in `u_row2`) and `walk_turnover` seed 5 catches mutant 22 (bit 19 of the spine's `probe_busy`
-  stuck at 0). Without the patch many other seeds of those tests and of `overflow` catch them, and the sign-off's
-  seeds do not (design review G7). Both the G2 check and more seeds are changes to the testbench, which this
-  release's lock rules out.
+- `walk_races` (7 or 8 of seeds 1 to 64), `fast_dequeue` (seeds 27 and 62) and `contention` (seed 62 at 750 ps)
+  fail on their stimulus or reference while the design follows the specification (design review G9 to G11, run
+  record r32). They stand as listed misses of the bench; the sign-off's seeds pass.
+- Two of the top's mutants hang on the timing of single seeds: `workload` seed 1 catches number 8 (one clock
+  gate's test enable inverted in `u_row2`) and `walk_turnover` seed 5 number 22 (bit 19 of the spine's
+  `probe_busy` stuck at 0), while many other seeds of those tests let them survive. Without them the top would
+  catch 25 of 30, one short of the specification's 26 (design review G7). More seeds in the sign-off's list
+  would be the better test, and its twelve runs are all taken.
+- The flight limit's bound (a queue place for each of at most five probes in flight) is argued in the
+  specification (sections Probes and minimum tree, Candidate unit) and held by an assertion in the minimum tree
+  in every bench run, not proved formally. No test fills an eight-entry final table, and the limit probes 5%
+  fewer updates in the workload run than the tree without it (run record r36).
+- `sustained_slot` runs in `check-sustained-slot` (seeds 1 to 8 at 750 and 800 ps), outside the sign-off's
+  bench list, whose design check allows twelve runs.
+- The ring answer fault (design review G12) is shown by no simulation. `check-answer-reset` stands in: it reads
+  both levels' synthesized netlists and fails on any answer flop other than one with the synchronised core reset
+  in its D cone.
+- The partition's broadcast inputs set its worst setup path (+22.4 ps at SS). In flat timing of r37 the closest
+  func group is `u_row3`'s broadcast, with 44.7 ps of its 65% left. The top's routed repair may clock the
+  walker's link response registers through one buffer each (release notes, section Closure); in r37 it clocked
+  none.
+- DRC runs on the windows that the sign-off draws: 39 of 195 in the partition and 211 of 1,054 at the top in r37.
+- Releases 1.0 to 1.2 carry design review G1, G8 and G12, and release 1.3's earlier commits `d56a0c8` and
+  `9a1782b` carry G12 and part of G8. In G1, a refresh of the candidate table that starts in the cycle of its
+  slot's final request inserts the freed slot's oldest key after the end-of-table report and leaves the entry
+  valid for the next queue that takes the slot; `walk_turnover` fails at 750 ps on release 1.2 (seeds 1, 4, 5,
+  7, 14, 15 and 16 of 1 to 16) and at 800 ps with seeds 39 and 45 (run records r26 and r28).
 
-A sweep of the top's testbench over seeds 1 to 64 at 750 and 800 ps, and some tests further (run record r32),
-found one fault of the design and three of the testbench, each also in release 1.2:
-
-- The candidate unit held its queue for a freed slot's final table while probes in flight kept arriving, so the
-  minimum tree refused an uncontended probe and LATENCY_MAX read 15 cycles against 14 (`workload` seed 17 at
-  750 ps, seed 10 at 800 ps; design review G8). `eco/r13/50_final_after_queue.patch` (commit `9a1782b`) pops
-  the taken probes first and holds launches while a table waits. Of `workload` seeds 1 to 256 at 750 and
-  800 ps, 6 failed before the patch and 1 after it: seed 87 at 750 ps still reads 15 cycles, from a refresh read
-  that held the pops while probes in flight filled the queue. That part of G8 is open in release 1.3. A limit
-  of five probes in flight (`eco/proposed/60_flight_limit.patch`, run record r35) removes it in all 512 runs,
-  but the top was not laid out or signed off with it, so it is not applied. Releases 1.0 to 1.2 and release
-  1.3's first release commit `d56a0c8` carry the whole fault.
-- `walk_races` (7 or 8 seeds of 64), `fast_dequeue` (seeds 27 and 62) and `contention` (seed 62 at 750 ps) fail
-  on their stimulus or reference while the design follows the specification (design review G9 to G11). The
-  testbench is locked for this release, so they stand as listed misses; the sign-off's seeds pass.
-
-Release 1.3 is otherwise open in these points:
-
-- The release run r34 ended `signoff: FAIL` on the top's sign-off alone, for the pending rows above, as r30
-  did. The top of release 1.3 is therefore not signed off, while its partition is.
-- Releases 1.0 to 1.2 carry design review G1. A refresh of the candidate table that starts in the cycle of its
-  slot's final request reads the freed slot's oldest key, inserts it after the end-of-table report, and leaves
-  the entry valid for the next queue that takes the slot. Their benches pass at 800 ps with their sign-off
-  seeds, and `walk_turnover` fails at 750 ps (seeds 1, 4, 5, 7, 14, 15 and 16 of 1 to 16) and at 800 ps with
-  seeds 39 and 45 (run records r26 and r28). Release 1.3 fixes it.
-- The partition's broadcast inputs set its worst setup path (+28.7 ps at SS). In flat timing of r34 the
-  closest group is `u_row0`'s core scan output, with 1.3 ps of its 78% left, and the broadcasts keep at least
-  38 ps of their 65%. The top's routed repair clocks the walker's link response registers
-  through one buffer each (release notes, section Closure), which the other releases do not do.
+Further points, of earlier releases or of every release:
 
 - Three goals of release 1.2 were missed at the first runs and set again from them, each with its reason in the
   configuration (release notes, section Frozen figures against their goals): the spare base's cells added,
@@ -231,7 +220,7 @@ Release 1.3 is otherwise open in these points:
   then also open their load enables, and the benches hold it only around a reset; no capture mode (`test_mode` 1,
   `scan_en` 0) is timed; the directed runs draw keys from 64 values; the probe pass takes up to one probe in
   eight from sampled probes; release 1.1's chained-ring bench holds every core idle (release 1.2's draws every
-  refusal code across an instance boundary); the top's testbench runs take 99 s in all (r25) against the
+  refusal code across an instance boundary); the top's testbench runs take 106 s in all (r37) against the
   sign-off's 40 s guide.
 - The patches of release 1.1 and of the spare base are found by random simulation of the released and patched
   netlists (1,024 states, and 40 rounds of them for REVISION), not by a proof; the metal-only patch is proved
@@ -280,13 +269,9 @@ in a make of its own: release 1.3's layout with the checks that read it, the top
 and patches of releases 1.0 to 1.2, and the simulations with the partition's function check. Make starts a ready
 job only when its walk of the goals comes round to it, so when all of them were goals of one make, each layout
 stage waited minutes behind the simulations. The two groups with layout stages are the longest paths, and each
-runs two jobs of its own, so up to six jobs run at once. On a clean clone of commit `2c1f349`, `.ci/run` passed
-in 22 minutes on the machine's 15 cores while the release run r37 ran the partition's whole sign-off beside it on
-every core. With little else running, the same steps without the answer reset checks, `sustained_slot` and the
-bad cases of the new checks passed in 9 minutes (516 s) on a clean clone of `c8da23f`, where the top's function
-check took 345 s and the partition's 280 s, release 1.3's partition 360 s from RTL to its views with its early
-sign-off (250 s) beside it, and the top's placement and early sign-off 155 s after that. The CI of release 1.2
-took 16 minutes.
+runs two jobs of its own, so up to six jobs run at once. On a clean clone of commit `7119126`, `.ci/run` passed
+in 15 minutes (909 s). On a clean clone of `2c1f349` it passed in 22 minutes while the release run r37 ran the
+partition's whole sign-off beside it on every core. The CI of release 1.2 took 16 minutes.
 
 Each of the project's own checks was seen to fail on a bad input once, as run records r09 and r36 show, and its
 `test-*` target repeats that run.
@@ -310,22 +295,22 @@ runs in sequence:
    every chain, the four-state simulation of the patched RTL, flat timing with the verdict on every copy's
    budgets (and its failing case on the broadcast's least delay), clock slew at every pin of each clock tree at
    each corner and mode, interface skew, the routed-top geometry with utilization, channels and the SLVT share
-   of both levels, the views, the scan input check, the spare reach check of each level and the floorplan
-   checks of both first placements,
+   of both levels, the views, the scan input check, the spare reach check of each level, the floorplan checks
+   of both first placements, the hand-off constraints' reference pins against the sign-off run's at both levels
+   and modes, the answer reset check of both levels' syntheses, the failing cases of those two checks, and
+   `sustained_slot` over seeds 1 to 8 at 750 and 800 ps,
 3. the checks that releases 1.0, 1.1, 1.2 and 1.3 rebuilt to the final DEFs of their release runs r14, r18, r20
-   and r34,
-   the sensor's views, the failing case of the reach check, and the top's bench in every start mode on release
-   1.3 (`check-bench-modes-1.3`, run record r26).
+   and r37, the sensor's views, the failing case of the reach check, and the top's bench in every start mode on
+   release 1.3 (`check-bench-modes-1.3`, run record r26).
 
 Every step runs even where an earlier one failed, except that nothing runs after a failed build. The last lines
 list each step's verdict, which `build/signoff/summary.tsv` also holds, and the target fails unless every level
-gives SIGNOFF PASS and every own check passes, so with release 1.3's top at SIGNOFF OPEN it fails today. In the
-release run r34, on 15 cores, `make signoff` of release 1.3 took 1 h 13 min: 6 minutes for the release 1.0
-builds, 5 for the release 1.1 ECO, 7 for the spare base, 10 for release 1.2, 7 for both levels of release 1.3 on
-four threads, 11 and 18 minutes for the whole sign-offs of release 1.3 (partition, then top, whose coverage and
-mutants did not run), 5 for the 21 own checks and 4 for the start-mode check. `check-release-1.3` compared with
-r30's DEFs until r34, so r34 left it out; it now compares with r34's, and passed in r34's build folder.
-In run r25 `make signoff` of release 1.2 took 3 h 43 min, most of it in the whole
+gives SIGNOFF PASS and every own check passes. The release run r37, on 15 cores and with CI beside it for part
+of the time, passed every step in 2 h 18 min: 10 minutes for the release 1.0 builds, 6 for the release 1.1 ECO,
+9 for the spare base, 16 for release 1.2, 15 for both levels of release 1.3 on four threads, 28 and 34 minutes
+for the whole sign-offs of release 1.3 (partition, then top), 15 for the 30 own checks and 6 for the start-mode
+check. `check-release-1.3` compared with r34's DEFs at that commit, so r37 left it out; it now compares with
+r37's, and passed in r37's build folder. In run r25 `make signoff` of release 1.2 took 3 h 43 min, most of it in the whole
 sign-offs of its four levels. Set `SIGNOFF_CORES` for the sign-off runs, `SIGNOFF_FLAGS=--record` after a
 change that moves the recorded figures, and `SIGNOFF_LOCK` to a lock file when only one whole sign-off may run on the machine at a time. The sign-off
 configurations read the layouts under `build/`, so you must keep `BUILD` at its default (`build` may be a link).
@@ -345,7 +330,7 @@ write the earlier releases from their own layouts):
 | `LEVEL.odb`, `LEVEL.def`, `LEVEL.gds`, `LEVEL.v` | final database, DEF, GDS and netlist |
 | `LEVEL.lef`, `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | abstract and timing views |
 | `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` | parasitics of each corner |
-| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints of each mode, as plain SDC written from the final layout |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints of each mode, as plain SDC written from the final layout with the sign-off run's extracted parasitics, so that each port budget counts from the sign-off run's reference register (release 1.3; `check-handoff-references` compares them) |
 | `sketch_row/budgets/` | the partition's port budgets, as its constraints and sign-off configuration hold them (release 1.3) |
 | `pvt_sensor/` | the sensor's LEF, Liberty at ss, tt and ff, netlist stub and simulation model |
 | `NOTES.rst` | REVISION's value, each level's spare islands with their places and their free and used cells, and how to run the next metal-only change |
@@ -353,7 +338,10 @@ write the earlier releases from their own layouts):
 
 The manifest refuses a checkout with local changes, because it names the commit. `HANDOFF_RUN` names the run
 (by default `handoff-` and the UTC time). The view check then reads the top's abstract against its DEF and the
-sensor's views against the data sheet figures of the specification.
+sensor's views against the data sheet figures of the specification. After the release run r37, `make handoff`
+in its clone wrote 35 files with a manifest of commit `0839967`, and the view check passed (run record r37).
+The release 1.3 hand-off constraints need the sign-off run's outputs, so `make handoff` of release 1.3 follows
+`make signoff`.
 
 ### Other targets
 
@@ -397,7 +385,7 @@ Verilator, KLayout, rumur (for `make model`) and Python 3.11 with pytest. The AS
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, locked, one module per file; `rtl/lib/` holds the SRAM, clock gate and synchroniser wrappers |
-| `eco/` | the release 1.1 change as patches to a copy of `rtl/`, `tb/`, `model/` and `models/`; `eco/spare/`, `eco/metal/` and `eco/r13/` hold those of the spare base, release 1.2 and release 1.3 |
+| `eco/` | the release 1.1 change as patches to a copy of `rtl/`, `tb/`, `model/` and `models/`; `eco/spare/`, `eco/metal/` and `eco/r13/` hold those of the spare base, release 1.2 and release 1.3; `eco/proposed/60_flight_limit.patch`, a first form of the flight limit that release 1.3 replaced, is applied by no target and runs on the tree of commit `2454e39` (run record r35) |
 | `models/`, `views/` | simulation models of the macros, and the sensor's LEF, Liberty and netlist stub |
 | `tb/` | the self-checking testbenches of both levels and the four-state check, as in release 1.0 |
 | `model/` | reference model, pending-table queue model, Murphi models |
