@@ -190,8 +190,8 @@ Figures against r34
      - the same
 
 The partition's setup slack fell by 6.3 ps and its SLVT share rose by 3.9 points
-in a new layout of the changed ring target; its limiting path is still a broadcast
-input under its 65% share. The top's clock tree is new, and its mean arrival at
+in its new layout, whose RTL changed only in the ring target's answer; its limiting
+path is still a broadcast input under its 65% share. The top's clock tree is new, and its mean arrival at
 SS is 57 ps later than in r34; the hand-off constraints count from it, and the
 integration notes give it. The top's routed repair clocked no link response
 register later in this build (its log: ``eco: 0 link response registers clocked
