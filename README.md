@@ -269,8 +269,8 @@ in a make of its own: release 1.3's layout with the checks that read it, the top
 and patches of releases 1.0 to 1.2, and the simulations with the partition's function check. Make starts a ready
 job only when its walk of the goals comes round to it, so when all of them were goals of one make, each layout
 stage waited minutes behind the simulations. The two groups with layout stages are the longest paths, and each
-runs two jobs of its own, so up to six jobs run at once. On a clean clone of commit `7119126`, `.ci/run` passed
-in 15 minutes (909 s). On a clean clone of `2c1f349` it passed in 22 minutes while the release run r37 ran the
+runs two jobs of its own, so up to six jobs run at once. On a clean clone of commit `01713b2`, `.ci/run` passed
+in 13 minutes. On a clean clone of `2c1f349` it passed in 22 minutes while the release run r37 ran the
 partition's whole sign-off beside it on every core. The CI of release 1.2 took 16 minutes.
 
 Each of the project's own checks was seen to fail on a bad input once, as run records r09 and r36 show, and its
