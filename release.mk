@@ -120,7 +120,7 @@ check-release-1.1: $(ROW_ECO)/6_final.odb $(TOP_ECO)/6_final.odb
 check-release-1.2: $(ROW_SPARE)/6_final.odb $(TOP_SPARE)/6_final.odb $(ROW_METAL)/6_final.odb $(TOP_METAL)/6_final.odb
 	$(PYTHON) scripts/check_release_defs.py --digests runs/r20_defs.sha256 --build $(BUILD)
 
-# Release 1.3's layouts as they rebuild, against the final DEFs of its release run r34 (runs/r34_defs.sha256, as
+# Release 1.3's layouts as they rebuild, against the final DEFs of its release run r37 (runs/r37_defs.sha256, as
 # sha256sum wrote it in that run's build folder)
 .PHONY: check-release-1.3
 check-release-1.3: $(ROW_750)/6_final.odb $(TOP_750)/6_final.odb

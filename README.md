@@ -309,8 +309,8 @@ gives SIGNOFF PASS and every own check passes. The release run r37, on 15 cores 
 of the time, passed every step in 2 h 18 min: 10 minutes for the release 1.0 builds, 6 for the release 1.1 ECO,
 9 for the spare base, 16 for release 1.2, 15 for both levels of release 1.3 on four threads, 28 and 34 minutes
 for the whole sign-offs of release 1.3 (partition, then top), 15 for the 30 own checks and 6 for the start-mode
-check. `check-release-1.3` compared with r34's DEFs at that commit, so r37 left it out; it now compares with
-r37's, and passed in r37's build folder. In run r25 `make signoff` of release 1.2 took 3 h 43 min, most of it in the whole
+check. r37 left out `check-release-1.3`, since its own final DEFs were not yet recorded; the check passed in
+r37's build folder afterwards. In run r25 `make signoff` of release 1.2 took 3 h 43 min, most of it in the whole
 sign-offs of its four levels. Set `SIGNOFF_CORES` for the sign-off runs, `SIGNOFF_FLAGS=--record` after a
 change that moves the recorded figures, and `SIGNOFF_LOCK` to a lock file when only one whole sign-off may run on the machine at a time. The sign-off
 configurations read the layouts under `build/`, so you must keep `BUILD` at its default (`build` may be a link).
